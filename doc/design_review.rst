@@ -1,0 +1,140 @@
+=============
+Design review
+=============
+
+The plan of Market-VIU was reviewed before design work began, by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below was shown with a
+failing case and was fixed in the plan. No requirement was eased. Later work that changes the
+architecture gets the same review.
+
+The bench runs are those of the testbench tb/viu_tb.sv. The status column says
+whether the covering test or run has been run. A finding whose run is marked "not yet run" is
+not yet shown to be covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 24 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A primitive that covers no sample gets no quad, so no quad with ``last`` is dispatched
+       and its ID is never released. After 64 such primitives the setup unit has no free ID
+       and the core hangs.
+     - serious
+     - A quad with zero coverage is retired by the dispatcher without a credit, a cluster or
+       any output, and its ``last`` bit counts toward release.
+     - ``test=slivers`` sends more than 64 consecutive primitives that have only an empty
+       ``last`` quad, interleaved with covered ones. The bench must not hang, and every ID
+       must come back on ``setup_free_*``.
+     - not yet run
+   * - 2
+     - The valid and last-seen flags were set and never cleared. An ID released and reused at
+       once is still valid, so a quad of the new primitive reads the old header and
+       coefficients, and the ID can be released twice.
+     - serious
+     - Both flags clear in the cycle the ID is queued for release. A header beat for an ID
+       that is still valid is an error.
+     - ``test=reuse`` reuses each ID in the cycle after its release with a 13-beat packet,
+       and its quads arrive before the packet ends. Results must match the model and no ID
+       may be released twice.
+     - not yet run
+   * - 3
+     - ``hresetn`` through a two-flop synchronizer keeps the AHB slave in reset for two cycles
+       after the bus leaves reset, so a write in the first cycle completes OKAY and is lost.
+     - serious
+     - ``hresetn`` is timed as an ``hclk`` input and used directly as the fabric domain's
+       synchronous reset.
+     - ``test=fabric_reset`` makes an AHB write and read-back in the first ``hclk`` cycle
+       after ``hresetn`` rises, with traffic running on the core side.
+     - not yet run
+   * - 4
+     - A core-register read in flight when ``rst_n`` falls never gets its acknowledge, so
+       ``hreadyout`` stays low for the whole core reset and blocks all slaves on the bus. A
+       stale request can also be carried out after the core leaves reset.
+     - serious
+     - The core's reset state crosses to ``hclk`` as a held, stretched flag. While it is set,
+       waiting and new core-domain accesses end with ERROR and their request is dropped. The
+       core acts on a request only after it has seen the request low once since its reset.
+     - ``test=core_reset_ahb`` asserts ``rst_n`` during a core-register read and gives a
+       one-cycle ``rst_n`` pulse. The bus must not stall and the fabric registers must stay
+       readable.
+     - not yet run
+   * - 5
+     - The loop budget took 30 ps of skew, but one cluster's address decides another's
+       grant, so the worst path runs between the two far clusters, whose skew was bounded
+       only at 100 ps. With that and the clock derate the base loop reaches about 950 ps,
+       and the starvation priority's two gate levels do not fit.
+     - serious
+     - The loop registers of the four clusters are held within 30 ps at SS and FF, and the
+       clock derate is in the budget (883 ps). The base loop keeps at least 80 ps of slack.
+       A next-request select mirrored at the hub is the fallback.
+     - Placed timing of the loop at the top for the worst pair of clusters, recorded in runs/,
+       in both revisions. Later, the project's skew script on the loop registers.
+     - not yet run
+   * - 6
+     - A band of 20 um under the notch has about 730 east-west tracks on M4 and M6, against
+       about 1,160 wires to the two far clusters.
+     - serious
+     - The dispatch record is sent in two beats on a 96-bit bus. The band is sized at 40 um
+       for about 1,000 wires, and the coefficient bus of a far cluster may run on M6 over the
+       inner cluster.
+     - Global route of the top with its congestion map, overflow zero in the band, recorded in
+       runs/.
+     - not yet run
+   * - 7
+     - The header and the 1/w plane took a beat each, so a one-quad primitive with one
+       attribute needed five setup beats for four cycles of lane work, which caps the
+       throughput at 0.8.
+     - minor
+     - The header and the 1/w plane share the first beat, so a packet is ``1 + 3N`` beats.
+       The throughput workload is stated.
+     - ``test=workload``, which prints ``FIGURE lane_throughput``.
+     - not yet run
+   * - 8
+     - The mode travelled with the coefficients, which made the crossbar 386 bits wide
+       against the required 384.
+     - minor
+     - Modes travel in the dispatch record, taken from the header. Bank words and the
+       crossbar carry 384 bits.
+     - ``test=modes``, with a quad whose attributes have three different modes.
+     - not yet run
+   * - 9
+     - Flat results fell under the flush and NaN rules, so an integer varying 0x00000005 or
+       0xFFFFFFFF would come out as 0 or 0x7FC00000.
+     - minor
+     - A flat result is the 32 bits of ``c`` unchanged.
+     - Vectors of the reference model (tests/cases/interp.txt) and ``test=modes``, with flat
+       values 0x00000005 and 0xFFFFFFFF.
+     - not yet run
+   * - 10
+     - Up to four primitives can reach a zero count in one cycle, and a one-entry release
+       queue would lose three IDs.
+     - minor
+     - A 64-bit pending-release mask sends its lowest set bit each cycle. The counters are 9
+       bits and take four decrements and one increment a cycle.
+     - ``test=conflicts``, with four final requests to four banks granted in one cycle.
+     - not yet run
+   * - 11
+     - The precedence of the starvation priority was undefined. It did not say whether a
+       cycle blocked by a setup write counts as a refusal, or who wins when a write block
+       meets a starved cluster. Round robin alone grants a cluster after three refusals, so without write
+       blocks the change does nothing.
+     - minor
+     - A refusal is any cycle with a request and no grant. A starved cluster beats a waiting
+       write, which takes the bank in the next cycle.
+     - A bench case of the ECO revision with a write block that makes that revision grant
+       differently from the base, checked against the model of each revision. It comes with
+       the ECO revision.
+     - not yet run
+   * - 12
+     - The top's own logic was estimated at 20,000 cells, but the dispatcher's arithmetic
+       (five multipliers and two adders a pixel) and the crossbar suggest about 30,000.
+     - minor
+     - The estimate is noted, and the northwest quadrant is sized from trial synthesis.
+     - Cell counts of the first synthesis of each level, recorded in runs/.
+     - not yet run

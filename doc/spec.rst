@@ -1,0 +1,643 @@
+========================
+Market-VIU specification
+========================
+
+Market-VIU is the varying interpolator of one shader core. The setup unit writes the plane
+equations of each primitive into it, the rasterizer sends it 2x2 pixel quads, and it returns
+perspective-correct binary32 attribute values to the register file. The block is built in
+ASAP7 at 1.0 GHz as a top level, ``viu_top``, that holds the shared units and nine SRAMs, and
+four copies of one hardened cluster, ``viu_cluster`` (instances ``u_cluster0`` to
+``u_cluster3``). Each cluster holds ``LANES`` interpolation lanes and three SRAMs. All 21
+SRAMs are ``fakeram7_64x256`` macros behind the wrapper ``viu_sram_64x256``.
+
+Each lane produces one component of one pixel a cycle, so the block delivers ``4 * LANES``
+components a cycle. With ``LANES = 1`` that is one pixel a cycle at one four-component
+attribute, which is the rate of 1 Gpixel/s that sets the clock. The ports, bit layouts and
+registers are given in the interface document (doc/interface.rst).
+
+
+Units
+=====
+
+==================== ===================== =============== ========================================
+Unit                 Module                Placed in       Contents
+==================== ===================== =============== ========================================
+Primitive store      ``viu_prim_store``    top             Header SRAM, eight coefficient bank SRAMs,
+                                                           valid and last-seen flags, in-flight
+                                                           counters, release mask
+Quad dispatcher      ``viu_quad_dispatch`` top             Quad input, evaluation points, 1/w plane
+                                                           and reciprocal, credits
+Bank arbiter         ``viu_bank_arbiter``  top, hub        Round robin and merge for each bank, setup write slots
+Coefficient crossbar ``viu_coef_xbar``     top, hub        Registered 4x4 crossbar of 384-bit bank words
+Control registers    ``viu_ahb_regs``      top, ``hclk``   AHB-Lite slave, fabric and core-domain registers
+Cluster              ``viu_cluster``       four partitions 64-quad queue, ``LANES`` lanes, 16-quad
+                                                           output buffer, register-file port
+==================== ===================== =============== ========================================
+
+The memories are allocated as follows.
+
+=================================== ===== ========================================
+Use                                 SRAMs Word
+=================================== ===== ========================================
+Coefficient banks, two SRAMs a bank 8     one attribute (384 of 512 bits used) at
+                                          ``{prim_id[5:2], attr}``
+Primitive header and 1/w plane      1     one primitive at ``prim_id``
+Quad queue, one a cluster           4     one dispatch record (192 bits)
+Output buffer, two a cluster        8     two pixels of one attribute (256 bits)
+=================================== ===== ========================================
+
+
+Data flow
+=========
+
+A primitive arrives on the setup port as a packet of ``1 + 3N`` beats of 128 bits for ``N``
+attributes (1 to 4). The first beat holds the header and the 1/w plane and is written to the
+header SRAM. Each attribute then takes three beats with the a, b and c coefficients of its
+four components. The three beats are gathered into one 384-bit word, which is written
+whole because the macro has no write mask. It goes to bank ``prim_id[1:0]``, split over the
+bank's two SRAMs. The primitive becomes valid once its last attribute word is written.
+
+A quad arrives on the quad port and waits until its primitive is valid. Quads leave the
+dispatcher in arrival order, so a waiting quad holds up those behind it. The dispatcher reads
+the header, chooses the evaluation point of each pixel, evaluates the 1/w plane and one
+reciprocal for each pixel (``LANES`` pixels a cycle), and sends a dispatch record of two
+96-bit beats to a cluster that has a credit. It sustains one quad every ``4 / LANES`` cycles
+with no bubble between quads, across primitives too, while primitives are valid and credits
+are available.
+
+The cluster writes the record into its queue. For each quad in queue order it requests one
+bank word for each attribute, walks attribute, then pixel, then component, and produces one
+component a lane each cycle. Results are packed into 256-bit words in the output buffer and
+leave on the register-file port as 128-bit beats, one vec4 of one pixel each, in attribute
+then pixel order. All four pixels of a quad are returned, covered or not, because the pixel
+shader runs on whole 2x2 quads for its derivatives (Direct3D Rasterization Rules, section
+"Derivatberäkningar vid multisampling" of the Swedish translation). A cluster returns its
+quads in dispatch order.
+
+With ``LANES = 2``, lane 0 takes pixels 0 and 2 and lane 1 takes pixels 1 and 3, so pixels 0
+and 1 are computed together and then pixels 2 and 3. The order on the port is unchanged.
+
+
+Arithmetic
+==========
+
+Every value is IEEE 754 binary32. The rules below hold for each floating-point operation of
+the reference model and of the RTL, and results are bit-exact to the model.
+
+- Each multiply and each add is rounded to nearest, ties to even, on its own. There is no
+  fused multiply-add.
+- A subnormal operand is taken as zero of the same sign.
+- A result that is tiny after rounding is flushed to zero of the same sign. Tiny means that
+  the result, rounded to 24 bits as if the exponent range were unbounded, has a magnitude
+  below 2^-126.
+- Overflow gives infinity of the result's sign.
+- A NaN result is always 0x7FC00000. Infinity times zero and infinity minus infinity give NaN.
+- A sum that is exactly zero is +0, except that (-0) + (-0) is -0.
+- The reciprocal is ``1/q`` rounded to nearest even under the same rules. ±0, including a
+  flushed subnormal, gives ±infinity, ±infinity gives ±0, and NaN gives 0x7FC00000.
+
+Tininess is judged after rounding, so a product that rounds up to 2^-126 survives. The two
+vectors below mark the boundary.
+
+======================= ========== ========================================
+Operation               Result     Reason
+======================= ========== ========================================
+0x3F7FFFFE * 0x00800001 0x00800000 exact product 2^-126 (1 - 2^-46) rounds to 2^-126
+0x3F7FFFFF * 0x00800000 0x00000000 exact product 2^-126 (1 - 2^-24) fits in 24 bits and is tiny
+======================= ========== ========================================
+
+The perspective-correct method is the usual one (Varying Unit Survey, section "How
+perspective correction works"). The setup unit divides each attribute by w at the vertices and
+sends plane coefficients. For a pixel evaluated at (x, y) in pixels:
+
+.. code-block:: text
+
+   q = ((aq * x) + (bq * y)) + cq        1/w plane, in the dispatcher
+   w = recip(q)                          one reciprocal per pixel, in the dispatcher
+   p = ((a * x) + (b * y)) + c           each component, in the lane
+
+The result is ``p * w`` for smooth attributes (mode 0) and ``p`` for no-perspective
+attributes (mode 1). For flat attributes (modes 2 and 3) the result is the stored 32 bits of
+``c``, which the setup unit loads with the provoking vertex's value. A flat result is exempt
+from the flush and NaN rules because integer varyings are passed flat. For example, flat
+values 0x00000005 and 0xFFFFFFFF come out unchanged.
+
+
+Evaluation points
+=================
+
+Pixel ``i`` of a quad is numbered 0 top left, 1 top right, 2 bottom left and 3 bottom right.
+Its evaluation point, in sixteenths of a pixel, is
+
+.. code-block:: text
+
+   X16 = 32 * quad_x + 16 * (i & 1)  + 8 + dx
+   Y16 = 32 * quad_y + 16 * (i >> 1) + 8 + dy
+
+and ``x = X16 / 16``, ``y = Y16 / 16``. X16 and Y16 lie between 2 and 65534, so both
+coordinates are exact in binary32. The offset (dx, dy) is (0, 0) at the pixel center and, for
+the standard 4x pattern, (-2, -6), (6, -2), (-6, 2) and (2, 6) for samples 0 to 3.
+
+The dispatcher gives each pixel a 3-bit point code from the quad's ``location`` field:
+
+============ ========================================
+Location     Point code
+============ ========================================
+center (0)   4, the pixel center
+centroid (1) from ``m = coverage[4i+3:4i] & sample_mask``, 4 when ``m`` is 0 or 0xF,
+             otherwise the index of the lowest set bit of ``m``
+sample (2)   the quad's ``sample`` field (0 to 3)
+reserved (3) 4, and ERROR bit 2 is set
+============ ========================================
+
+The centroid rule follows the reference rasterizer (Direct3D Rasterization Rules, section
+"Centroidsampling av attribut vid Multisample Antialiasing"). The sample mask is applied
+before the choice, so a masked sample is never used. The pixel center is used when the pixel
+is fully covered or not covered at all, and otherwise the first covered sample outward from
+the center. The four samples of the pattern lie at the same distance from the center, so the
+outward order is the sample index order.
+
+
+Request-grant loop
+==================
+
+A cluster requests one bank word for each attribute of a quad. Its request register drives
+``req_valid``, ``req_addr`` (``{prim_id, attr}``) and ``req_final``, which marks the quad's
+last attribute. The arbiter answers on ``req_grant`` in the same cycle. A refused request is
+held unchanged until it is granted. A cluster requests only when one of its coefficient
+buffers is free, because the data arrives at a fixed latency whether or not the lane is
+stalled.
+
+The bank of an address is ``req_addr[3:2]`` and the word is
+``{req_addr[7:4], req_addr[1:0]}``. Each bank has a 2-bit round-robin pointer, which a core
+reset sets to 0. In each cycle, for each bank ``b`` separately:
+
+1. If a setup write to bank ``b`` is in its fifth cycle of waiting, no read is granted at
+   ``b``, the write takes the bank and the pointer is unchanged.
+2. Otherwise the candidates are the clusters with ``req_valid`` set and an address in bank
+   ``b``. They are scanned from ``ptr[b]`` upward, modulo 4, and the first one wins.
+3. Every candidate whose 8-bit address equals the winner's is granted too. One read serves
+   all of them (a merge).
+4. When the bank grants, ``ptr[b]`` becomes the winner plus one, modulo 4.
+5. A waiting setup write takes bank ``b`` in a cycle in which no read is granted there.
+
+A bank does one of three things in an arbitration cycle: one read, one write, or nothing.
+The four banks are independent, so up to four reads start each cycle. With the pointer
+moving past the winner, a cluster that holds its request is refused at most three cycles in
+a row, except when a setup write blocks the bank.
+
+The words of one bank are written in order. A word waits for its bank from the cycle after
+its C beat is taken on the setup port, or from the cycle after the previous word for the same
+bank is written, whichever is later. It is written at the latest in its fifth cycle of
+waiting. The setup port may hold ``setup_ready`` low while words wait.
+
+Any restructuring of the loop logic keeps these grants cycle-exact against the reference
+model.
+
+
+Coefficient fetch
+=================
+
+For a request granted in cycle ``t`` the top registers the grant and the word address at the
+end of ``t``, reads the SRAMs at the end of ``t + 1`` and registers the crossbar output at
+the end of ``t + 2``. Each cluster granted in ``t`` sees ``coef_valid`` and the bank word on
+its pins in ``t + 3`` and loads its coefficient register at the end of that cycle. A
+coefficient fetch therefore takes 4 cycles from request to lane without contention, against
+the specification's limit of 6.
+
+A refused request adds one cycle for each refusal. The cluster takes the data unconditionally,
+so it keeps a coefficient buffer reserved for each request that it has outstanding.
+
+
+Primitive lifetime and release
+==============================
+
+The setup unit allocates primitive IDs (0 to 63) and reuses one only after Market-VIU has
+released it on ``setup_free_valid`` and ``setup_free_id``. The lifetime of a primitive is:
+
+1. Its header beat is accepted for an ID that is not valid. A header beat for an ID that is
+   still valid is an error. The whole packet is then accepted and discarded, ERROR bit 0 is
+   set and the ID is recorded.
+2. It becomes valid when its last attribute word is written.
+3. Each quad sent to a cluster increments the primitive's in-flight counter, and each granted
+   request with ``req_final`` set decrements it. The counter is 9 bits wide and takes one
+   increment and up to four decrements a cycle.
+4. The quad with the ``last`` bit sets the primitive's last-seen flag when it leaves the
+   dispatcher.
+5. When the last-seen flag is set and the counter is zero, the valid and last-seen flags are
+   cleared in the same cycle and the ID's bit is set in a 64-bit pending-release mask.
+6. Each cycle the lowest set bit of the mask is sent on ``setup_free_*`` and cleared. There is
+   no ready signal on this port.
+
+The release can come before the quad's results leave the cluster. The last read of the
+primitive's coefficients has been granted by then, and a new packet for the ID cannot reach
+its bank before that read is done. The header entry is no longer needed once the last quad
+has left the dispatcher.
+
+A quad whose 16 coverage bits are all zero is retired by the dispatcher once its primitive
+is valid. It takes no credit, goes to no cluster and produces no output, but its ``last`` bit
+counts. A primitive that covers no sample is therefore released by one such quad from the
+rasterizer, and a run of them cannot exhaust the IDs.
+
+The rasterizer sends exactly one quad with ``last`` set for each primitive and no quad for
+the ID after it until the ID is reused. The setup unit finishes a packet it has started
+without waiting for the quad port, to avoid a deadlock against a quad that waits for that
+primitive.
+
+
+Credits
+=======
+
+The dispatcher holds a credit count for each cluster, one credit for each queue entry, and
+starts with 64 after a core reset. Sending a record uses one credit. The cluster pulses
+``dsp_credit`` for one cycle when it reads an entry out of its queue into the lane pipeline,
+at most once a cycle. A credit returned in a cycle can be used from the next cycle. When a
+return and a dispatch to the same cluster fall in one cycle both are counted, and the count is
+unchanged.
+
+The dispatcher chooses among the clusters that have a credit in round-robin order, starting
+from the cluster after the last one chosen, with cluster 0 first after a reset. When no
+cluster is short of credits, quads with coverage therefore go to clusters 0, 1, 2, 3, 0 and
+so on.
+
+
+Throughput
+==========
+
+The throughput figure ``lane_throughput`` is the share of lane cycles that deliver a
+component, counted on the register-file ports. Each beat carries four components, and the
+four clusters hold ``4 * LANES`` lanes, so over a window of ``C`` cycles in which the four
+ports send ``B`` beats
+
+.. code-block:: text
+
+   lane_throughput = 4 * B / (4 * LANES * C) = B / (LANES * C)
+
+The figure must be at least 0.995 over a steady window of at least 4,000 cycles, with every
+``rfN_ready`` held high and the quad and setup ports never idle for lack of input. The
+workload uses primitives of 2 to 16 quads with one vec4 attribute, and all modes and
+locations. The testbench prints the figure as ``FIGURE lane_throughput``, and sign-off reads
+it as ``bench_lane_throughput``.
+
+
+Clocks and crossings
+====================
+
+The core clock ``clk`` runs at 1.0 GHz and drives all logic except the AHB slave and its
+registers, which run on the fabric clock ``hclk`` at 400 MHz. The two clocks are
+asynchronous. The crossings are:
+
+======================================== =================== ========================================
+Signal                                   Direction           Method
+======================================== =================== ========================================
+register request, address and write data ``hclk`` to ``clk`` four-phase handshake, data held while
+                                                             the request is high
+register acknowledge and read data       ``clk`` to ``hclk`` four-phase handshake, data held while
+                                                             the acknowledge is high
+``perf_enable``                          ``hclk`` to ``clk`` ``viu_sync``
+core reset flag                          ``clk`` to ``hclk`` stretched on the core side, then ``viu_sync``
+======================================== =================== ========================================
+
+Every crossing passes through ``viu_sync`` (two flops) or is a bus qualified by such a
+signal. Each is bounded by a maximum delay of one core period, 1.0 ns.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and
+``scan_en`` is high.
+
+
+Resets
+======
+
+Both resets are active low. ``rst_n`` is asynchronous at the pin and passes a two-flop
+``viu_sync`` on ``clk``. A register pipeline of equal depth then carries it to each top unit
+and to each cluster, whose last stage is inside the cluster, so all core logic leaves reset
+in the same cycle and the credit counts at both ends agree. A low pulse of one ``clk`` period
+or longer is always seen. ``hresetn`` is timed as an ``hclk`` input and used directly as the
+synchronous reset of the fabric domain, as AMBA requires, so an AHB transfer in the first
+``hclk`` cycle after it rises is taken.
+
+All logic uses synchronous resets, because ASAP7 has no scan flop with an asynchronous reset.
+No port accepts a transfer while the logic behind it is in reset.
+
+Core reset alone
+----------------
+
+While the core is in reset, ``quad_ready``, ``setup_ready``, ``setup_free_valid`` and all
+``rfN_valid`` are low, and inside the block ``req_valid``, ``dsp_valid`` and ``dsp_credit``
+are low. The reset empties the primitive store, so every ID is free again, and it empties
+the dispatcher, the queues, the lanes and the output buffers. The credit counts return to 64,
+the bank pointers to 0, and the core-domain registers to their reset values. The setup unit
+must treat all IDs as free afterwards and the register file must drop a quad whose results
+were cut off before ``rfN_last``.
+
+The fabric domain keeps running. The core's reset state reaches ``hclk`` as a flag, taken
+from the end of the reset pipeline, stretched on the core side to cover at least three
+``hclk`` cycles so that a short reset is seen, and synchronized. FSTATUS shows it. While the
+flag is set, an access to a core-domain register, new or already waiting, ends with an
+ERROR response and its request is dropped. Fabric registers stay accessible. After
+the reset the core side acts on a request only once it has seen the request low, so a request
+raised before the reset is never carried out late.
+
+The first transfer after a core reset is taken in the first cycle in which ``quad_ready`` or
+``setup_ready`` is high. The first core-domain register access that completes normally is
+one that starts after FSTATUS.core_in_reset has returned to 0.
+
+Fabric reset alone
+------------------
+
+``hresetn`` resets the AHB slave and the fabric registers, so CTRL.perf_enable falls and the
+performance counters stop, keeping their values. The core keeps running and none of its
+state changes. A core-domain access that was waiting is abandoned. A write abandoned this way
+may or may not have taken effect. The core side completes its half of the handshake, and
+the next core-domain access waits for that before it starts.
+
+
+Scan and clock gating
+=====================
+
+Every flop is on a scan chain. A chain holds flops of one clock only and does not end on a
+synchronizer's first stage (``stage1_q``). Chains are stitched after placement, so in the RTL
+``scan_out`` is tied low and ``scan_in`` is unused.
+
+======= ======== ========================================
+Chains  Clock    Flops
+======= ======== ========================================
+0 to 7  ``clk``  cluster ``N`` on chains ``2N`` and ``2N + 1``, through the cluster's own scan ports
+8 to 10 ``clk``  top
+11      ``hclk`` top, AHB slave and fabric registers
+======= ======== ========================================
+
+Shift runs at 100 MHz with ``scan_en`` high. The chains of a level are balanced, and the
+shift length is that of the longest chain, to be recorded in runs/ after stitching.
+
+Clock gates are ``ICGx1`` cells behind the wrapper ``viu_clock_gate``, with the test enable
+on ``scan_en`` so that gated flops shift. They serve wide registers that load on a
+qualifier. A gated clock remains part of its clock's tree and is balanced with it.
+
+
+Floorplan
+=========
+
+The die is an L, the bounding box less a notch of a quarter of it at the northeast corner,
+because the texture unit's tag RAMs fill that notch. The notch is kept free of cells, wires,
+power and pins. The figures below are planned from estimates of the cell area. The cluster
+outline and the northwest quadrant are sized again from the first synthesis, and the
+measured figures will be recorded in runs/.
+
+Cluster
+-------
+
+Utilization is the standard-cell area, with taps and scan flops, over the core area less the
+macros, at the start of placement. At 53% the cluster core is:
+
+.. code-block:: text
+
+   SRAMs   3 * 33.25 um * 46.8 um              =  4,668 um2
+   cells   2,300 um2 (about 25,000) / 0.53     =  4,340 um2
+   core                                        ~  9,000 um2
+
+The planned outline is 90 um wide and 100 um high. The two output-buffer SRAMs sit on the
+south side with their pin edges facing each other across a logic channel of about 20 um
+(2 x 33.25 + 20 = 86.5 um), and the queue SRAM sits on the north side with its pin edge
+toward the lane logic (2 x 46.8 = 93.6 um of SRAM height). The macro pins are on one 46.8 um
+edge on M4, so the orientation of each SRAM is chosen to turn that edge toward its logic.
+
+The cluster routes signals on M1 to M5 and carries its supply up to M6.
+
+Die
+---
+
+The south half holds the four clusters in a row, separated by plain channels of 12 um, the
+widest allowed. Clusters 2 and 3 are mirror images of clusters 0 and 1,
+so that the loop pins of each cluster face the center. A band of top-level wiring runs along the
+clusters' north edges, under the notch, for the dispatch, coefficient and loop wires and
+their repeaters.
+
+The band height follows from the wires that cross below the notch's west edge to the two
+eastern clusters:
+
+============================================== ===== ==========
+Wires for one eastern cluster                  Count Both
+============================================== ===== ==========
+``coef_data`` and ``coef_valid``               385   770
+``dsp_data``, ``dsp_valid`` and ``dsp_credit`` 98    196
+``req_*`` and ``req_grant``                    11    22
+reset, scan enable and scan chains             6     12
+Total                                          500   1,000
+============================================== ===== ==========
+
+The east-west tracks are those of M4 (48 nm pitch, 20.8 tracks/um) and M6 (64 nm pitch,
+15.6 tracks/um), 36.5 tracks/um together. At 70% track use, for vias, repeater pins and the
+power drops, 1,000 wires need 1,000 / (0.7 x 36.5) = 39 um, so the band is 40 um high. The
+coefficient bus of cluster 3 can also run on M6 over cluster 2 and drop to its pins in the
+band, which takes 385 wires out of the band if the global route shows congestion there.
+
+The planned die is:
+
+.. code-block:: text
+
+   width    5 + 4 * 90 + 3 * 12 + 5           =   406 um
+   height   2 * (5 + 100 + 40)                =   290 um
+   box      406 um * 290 um                   = 117,740 um2
+   notch    203 um * 145 um                   =  29,435 um2
+   L area                                     =  88,305 um2
+
+The margins of 5 um on the west, south and east sides hold the pin access and the first tap
+rows. The northwest quadrant (203 um by 145 um, 29,435 um2) holds the dispatcher next to the
+west-edge quad and setup pins, the header SRAM beside it, the eight bank SRAMs with their pin
+edges toward the hub, the hub at the quadrant's southeast corner (the inner corner of the L),
+and the AHB slave at the north edge. Its nine SRAMs take 14,005 um2, 48% of the quadrant. The
+top's own logic is planned at about 20,000 cells and may reach 30,000, because the dispatcher
+needs five multipliers and two adders a pixel.
+
+The hub is placed at a local density of at most 60%, because about 3,000 wires meet there
+(four 384-bit bank words in and four out). The arbiter sits at the south end of the hub,
+within 20 um of the clusters' north edges. The loop pins of cluster 0 are then
+90 + 12 + 6 = 108 um west of the inner corner and about 20 um below the arbiter, so each
+far leg of the loop is at most about 128 um, inside the 130 um of the loop budget.
+
+The top routes signals on M1 to M7 and crosses the clusters on M6 and M7. M8 and M9 carry the
+top's power mesh.
+
+Pins
+----
+
+=========== ======================================================= ===== ==========
+Edge        Pins                                                    Count Layer
+=========== ======================================================= ===== ==========
+west        ``clk``, ``rst_n``, ``quad_*``, ``setup_*``, ``scan_*`` 230   M4
+south       ``rfN_*`` beneath cluster ``N``                         572   M5
+north       ``hclk``, ``hresetn`` and the AHB-Lite signals          88    M5
+east, notch none                                                    0     none
+=========== ======================================================= ===== ==========
+
+The densest edge carries 143 pins under each 90 um cluster, about 1.6 pins/um against
+20.8 tracks/um. On the cluster, ``dsp_*``, ``req_*``, ``coef_*``, ``clk``, ``rst_n`` and
+``scan_*`` are on the north edge at the end nearest the hub, and ``rf_*`` on the south edge,
+all on M5.
+
+
+Clock tree
+==========
+
+The top's ``clk`` tree runs from the pin on the west edge to a point at the hub, and from
+there on balanced branches to the four cluster clock pins and to the top's own registers.
+Each cluster's insertion delay is taken from its timing view, and the top's branch to it is
+shortened by that amount. SRAM clock pins hang on the register tree, not on a separate macro
+tree, so that their arrival matches the registers that launch into them and capture from
+them. The ``hclk`` tree is local to the AHB slave at the north edge.
+
+Skew across the hierarchy, with the registers and SRAM clock pins of both levels timed flat,
+is within 100 ps at every corner. The loop registers of the four clusters (the request
+registers and the registers loaded through the next-request select) are held within 30 ps of
+each other at SS and FF, because the worst loop path launches in one far cluster and captures
+in the other. About 250 ps of the tree lies below the hub point on each side, which sets the
+clock derate term of the loop budget. The hub's clock leaves keep spare fanout for the
+starvation-priority revision.
+
+
+Power grid and IR drop
+======================
+
+The static IR-drop limit of 2.5% of the supply on each rail is shared between the levels,
+because their drops add. A cluster may drop 0.5% (3.5 mV at 0.7 V) from its M6 supply pins
+to its cells and SRAM rails, and the top may drop 2.0% (14 mV) from its M8 and M9 mesh to
+its cells, its SRAMs and the cluster supply pins. The mesh reaches the clusters' M6 pins and
+the SRAMs' M4 rails through stacked vias. Each SRAM is taken at 3 mW, so a cluster carries
+9 mW of SRAM power and the top 27 mW. Logic power comes from the activity of the sustained
+workload.
+
+
+Timing budgets
+==============
+
+Setup is checked at SS, 0.63 V, 100 C, and hold at SS and FF. The derate is 5% early and late
+on cells and nets, with 30 ps of setup uncertainty and 8 ps of hold uncertainty. The SRAMs
+have a typical timing view only. They are timed from it with a 10% derate, and all figures
+of SRAM timing and power are therefore estimates.
+
+Request-grant loop
+------------------
+
+The loop starts at a cluster's request register, leaves the cluster on ``req_*``, passes the
+address compare, bank match, round robin and merge at the hub, returns on ``req_grant`` and
+ends at the next-request select of a cluster. One cluster's address decides another's grant,
+so the worst path runs between the two far clusters (0 and 3). It closes in one cycle in both
+revisions, because the lanes are scheduled against a fixed fetch latency and a registered
+grant would lose all merges.
+
+=========================================================================== ==========
+Segment at SS                                                               ps
+=========================================================================== ==========
+request register clock to output, drive to the cluster pin                  120
+wire to the hub, buffered, at most 130 um                                   80
+compare, bank match, round robin, merge, grant                              330
+wire back                                                                   80
+next-request select and setup                                               150
+total before derating                                                       760
+5% late derate (760 x 1.05)                                                 798
+with 30 ps uncertainty and 30 ps loop-register skew                         858
+with 5% derate on 250 ps of clock below the hub point, each side (2 x 12.5) 883
+slack of the base revision                                                  117
+starvation priority, two gate levels, 60 to 80 ps, derated                  63 to 84
+slack of the revision with starvation priority                              33 to 54
+=========================================================================== ==========
+
+The base revision must close the loop with at least 80 ps of slack. If placed timing shows
+that it cannot, the next-request select is mirrored at the hub from candidates that the
+cluster sends a cycle ahead, so that the loop closes inside the top. The port behavior stays
+cycle-exact either way.
+
+Top ports
+---------
+
+The port budgets are the specification's limits, counted from the mean clock arrival. The
+handshake signal that returns on an interface (``quad_ready``, ``setup_ready``,
+``rfN_ready``) carries the budget of its interface and comes straight from a register.
+
+================================= ===================== =================
+Ports                             Input or output delay Left to the block
+================================= ===================== =================
+``quad_*``                        450 ps                550 ps
+``setup_*``                       400 ps                600 ps
+``rfN_*``                         500 ps                500 ps
+AHB-Lite (``h*``), of 2,500 ps    1,100 ps              1,400 ps
+other functional ports            500 ps                500 ps
+any port in ``shift``, of 10 ns   4.0 ns                6.0 ns
+================================= ===================== =================
+
+The minimum input and output delay is 0 for hold.
+
+Cluster ports
+-------------
+
+The cluster is closed on its own against the budgets below. The loop ports take their
+budgets from the loop table. The request path inside the cluster is allowed the 120 ps of
+the first segment, so the output delay is 1,000 - 120 = 880 ps, and the grant path the
+150 ps of the last segment, so the input delay is 1,000 - 150 = 850 ps. The top keeps
+1,000 - 120 - 150 = 730 ps for the wires, the hub logic and the derates. Since the cluster
+applies the same 30 ps uncertainty, its request register must drive the pin within 90 ps and
+the grant must reach the select's setup within 120 ps, which means a flop straight to the pin
+and a single multiplexer level behind the pin.
+
+================================================ ====== ========================================
+Cluster port                                     Budget Derivation
+================================================ ====== ========================================
+``req_valid``, ``req_addr``, ``req_final`` (out) 880 ps loop table, 120 ps inside the cluster
+``req_grant`` (in)                               850 ps loop table, 150 ps inside the cluster
+``coef_valid``, ``coef_data`` (in)               600 ps crossbar register and about 130 um of
+                                                        buffered wire, captured straight into
+                                                        registers
+``dsp_valid``, ``dsp_data`` (in)                 500 ps half a period each side
+``dsp_credit`` (out)                             500 ps half a period each side
+``rf_*`` (out)                                   550 ps top budget of 500 ps plus 50 ps for the
+                                                        top's wire to the south edge
+``rf_ready`` (in)                                550 ps as ``rf_*``
+``rst_n`` (in)                                   500 ps synchronous, from the top's reset pipeline
+``scan_*``                                       4.0 ns ``shift`` only
+================================================ ====== ========================================
+
+
+Size and lane count
+===================
+
+============== ================== ===== ===========================
+Level          Cells, planned     SRAMs Core area, planned
+============== ================== ===== ===========================
+cluster, each  about 25,000       3     9,000 um2
+top, own logic 20,000 to 30,000   9     northwest quadrant and band
+whole block    120,000 to 130,000 21    L of 88,305 um2
+============== ================== ===== ===========================
+
+``LANES`` is 1 or 2, and the value is the one that brings the cluster nearest 25,000 cells
+in trial synthesis. It is planned at 1. The choice changes the throughput to ``4 * LANES``
+components a cycle, the dispatcher's rate to ``LANES`` pixels a cycle and the cluster
+outline. The measured cell counts and cell areas of both levels, the chosen ``LANES`` and
+the resulting outlines will be recorded in runs/ from the first synthesis.
+
+At most 25% of the cells at each level are SLVT cells.
+
+
+Starvation priority
+===================
+
+A later revision adds starvation priority to the arbiter as an ECO on the frozen base
+database. The base revision goes without it until the shader core's performance model
+decides, so both revisions are delivered.
+
+Each cluster gets a 2-bit refusal counter. A refusal is any cycle with ``req_valid`` high and
+``req_grant`` low, including a cycle in which a setup write blocks the bank. The counter
+clears on a grant and saturates at 3. A cluster whose counter reads 3, because it was refused in
+each of the three cycles before, is starved and wins its bank ahead of the round-robin
+pointer. Among starved clusters on one bank the round-robin order from the pointer decides. The merge and the pointer update are
+unchanged. A starved cluster also wins against a setup write in its fifth cycle of waiting,
+and the write then takes the bank in the next cycle, blocking all reads there.
+
+Round robin alone never refuses a held request more than three times in a row, so the
+revision grants differently from the base only after a cycle blocked by a setup write. Its
+tests must build that case.
+
+The change adds eight flops and about two gate levels in the loop, at most 150 cells and at
+most 400 moved, all at the top. The clusters and the clock tree stay frozen. The new flops
+join existing clock leaves at the hub and a scan chain at the insertion point next to the
+arbiter.

@@ -1,0 +1,26 @@
+MODEL_BUILD ?= build/model
+REF_PKG ?= tb/viu_ref_pkg.sv
+VERILATOR ?= verilator
+MODEL_VFLAGS ?= --binary --timing -j 4 -Wno-fatal -MAKEFLAGS OPT_SLOW=-O2
+
+.PHONY: model-test model-vectors
+
+model-test: $(MODEL_BUILD)/fp/Vfp_model_tb
+	$(MODEL_BUILD)/fp/Vfp_model_tb +cases=tests/cases
+
+$(MODEL_BUILD)/fp/Vfp_model_tb: $(REF_PKG) tests/fp_model_tb.sv
+	$(VERILATOR) $(MODEL_VFLAGS) --top-module fp_model_tb --Mdir $(MODEL_BUILD)/fp $^
+
+model-vectors:
+	python3 tests/gen_fp_vectors.py
+
+.PHONY: arb-test
+
+ARB_RTL ?= rtl/viu_bank_arbiter.sv
+ARB_SOURCES = rtl/viu_pkg.sv $(ARB_RTL) $(REF_PKG) tests/arb_tb.sv
+
+arb-test: $(MODEL_BUILD)/arb/Varb_tb
+	$(MODEL_BUILD)/arb/Varb_tb
+
+$(MODEL_BUILD)/arb/Varb_tb: $(ARB_SOURCES)
+	$(VERILATOR) $(MODEL_VFLAGS) --assert --top-module arb_tb --Mdir $(MODEL_BUILD)/arb $^

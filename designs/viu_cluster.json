@@ -33,6 +33,7 @@
     "files": [
       "rtl/viu_sync.sv",
       "rtl/viu_fp_recip.sv",
+      "rtl/viu_dispatch_point.sv",
       "rtl/viu_dispatch_lane.sv",
       "rtl/viu_dispatch_credit.sv",
       "rtl/viu_dispatch_record.sv",

@@ -140,8 +140,8 @@ module viu_dispatch_record #(
   end
 
   // record beats
-  // beat 0 leaves with the final group, so the last w of a quad is never
-  // needed before the cycle after it arrives
+  // beat 1 leaves in the cycle after the final group, so every w is taken
+  // from its register
   logic        first_beat;
   logic        second_pending;
   logic [1:0]  second_cluster;

@@ -53,8 +53,8 @@ module viu_fp_recip (
     logic [7:0]        exponent_q;
     logic [DONE-1:0]   quotient_q;
 
-    // the first quotient bit is always one, so start from 2 - m; a zero
-    // fraction gives remainder zero and an exact power of two
+    // the first quotient bit is always one, so the remainder starts at 2 - m,
+    // and a zero fraction starts from zero, which gives the exact power of two
     if (stage == 0) begin : head
       assign divisor = a[22:0];
       assign partial[0] = {1'b0, 23'd0 - a[22:0]};

@@ -1,0 +1,97 @@
+THREADS ?= 4
+RTL := rtl/viu_pkg.sv $(filter-out rtl/viu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: all ci-flow
+.SECONDARY:
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+all: viu_cluster-views viu_top-final
+
+include tools/tools.mk
+-include tests/*.mk
+
+# synthesis, with the cell count of the first run kept
+build/synth/%/netlist.v: $(RTL) constraints/%.sdc tools/synth.tcl
+	$(call synthesize,$*)
+	test -f build/synth/$*/first_cell_count.txt || cp build/synth/$*/cell_count.txt build/synth/$*/first_cell_count.txt
+
+# layout stages, each from the database of the one before
+build/%/1_floorplan.odb: build/synth/%/netlist.v flow/%/floorplan.tcl constraints/%.sdc $(FLOW_COMMON)
+	$(call place_and_route,$*,flow/$*/floorplan.tcl,$<,1_floorplan)
+
+build/%/2_pdn.odb: build/%/1_floorplan.odb flow/%/pdn.tcl
+	$(call place_and_route,$*,flow/$*/pdn.tcl,$<,2_pdn)
+
+build/%/3_place.odb: build/%/2_pdn.odb flow/%/place.tcl
+	$(call place_and_route,$*,flow/$*/place.tcl,$<,3_place)
+
+build/%/4_cts.odb: build/%/3_place.odb flow/%/cts.tcl
+	$(call place_and_route,$*,flow/$*/cts.tcl,$<,4_cts)
+
+build/%/5_route.odb: build/%/4_cts.odb flow/%/route.tcl
+	$(call place_and_route,$*,flow/$*/route.tcl,$<,5_route)
+
+build/%/6_final.odb: build/%/5_route.odb flow/%/finish.tcl
+	$(call place_and_route,$*,flow/$*/finish.tcl,$<,6_final)
+
+build/%/3_place.def build/%/3_place.v: build/%/3_place.odb ;
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
+
+# GDS from the final DEF and the cells' own layouts; the SRAM has none and stays empty
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_viu_top := build/viu_cluster/views/viu_cluster.lef
+GDS_CELLS_viu_top := build/viu_cluster/6_final.gds
+
+build/%/6_final.gds: build/%/6_final.def flow/common/merge_gds.py $$(GDS_LEFS_$$*) $$(GDS_CELLS_$$*)
+	klayout -zz -r flow/common/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd design=$< -rd output=$@ \
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(GDS_LEFS) $(GDS_LEFS_$*))) \
+	  -rd cells=$(subst $(space),$(comma),$(strip $(GDS_CELLS) $(GDS_CELLS_$*))) > build/$*/logs/gds.log 2>&1
+
+# timing views of a hardened level, one session a corner, from constraints without drivers
+build/%/views/views.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+build/viu_cluster/views/viu_cluster_%.lib: build/viu_cluster/6_final.odb build/viu_cluster/views/views.sdc flow/common/views.tcl
+	$(call place_and_route,viu_cluster,flow/common/views.tcl,$<,views_$*,SDC_FILE=build/viu_cluster/views/views.sdc VIEW_CORNER=$*)
+
+build/viu_cluster/views/viu_cluster.lef: build/viu_cluster/views/viu_cluster_slow.lib ;
+
+CLUSTER_VIEWS := build/viu_cluster/views/viu_cluster.lef \
+	$(foreach corner,slow typical fast,build/viu_cluster/views/viu_cluster_$(corner).lib)
+
+build/viu_top/1_floorplan.odb: $(CLUSTER_VIEWS)
+
+%-synth: build/synth/%/netlist.v ;
+%-floorplan: build/%/1_floorplan.odb ;
+%-pdn: build/%/2_pdn.odb ;
+%-place: build/%/3_place.odb ;
+%-cts: build/%/4_cts.odb ;
+%-route: build/%/5_route.odb ;
+%-final: build/%/6_final.odb build/%/6_final.gds ;
+viu_cluster-views: $(CLUSTER_VIEWS) ;
+
+# placed-design checks in each mode, and equivalence of the placed netlist with the RTL
+build/%/checks.ok: build/%/3_place.odb flow/common/checks.tcl constraints/%.sdc
+	$(call place_and_route,$*,flow/common/checks.tcl,$<,checks_func,SIGNOFF_MODE=func)
+	$(call place_and_route,$*,flow/common/checks.tcl,$<,checks_shift,SIGNOFF_MODE=shift)
+	touch $@
+
+build/%/equivalence.ok: build/%/3_place.v build/synth/%/netlist.v tools/equiv_%.yaml
+	$(call equivalence,$*,$<,build/synth/$*)
+	touch $@
+
+ci-flow: build/viu_cluster/checks.ok build/viu_cluster/equivalence.ok
+
+clean-%:
+	rm -rf build/$* build/synth/$*

@@ -1,0 +1,19 @@
+import pya
+
+# layer map and DEF options from the platform's technology
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split(",")
+options.lefdef_config.macro_layout_files = cells.split(",")
+options.lefdef_config.macro_resolution_mode = 2
+
+layout = pya.Layout()
+layout.read(design, options)
+
+# macros without a layout of their own stay as empty cells
+for cell in layout.each_cell():
+    if cell.is_ghost_cell():
+        cell.ghost_cell = False
+
+layout.write(output)

@@ -1,0 +1,35 @@
+source [file dirname [info script]]/setup.tcl
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails on M1 and M2, M5 straps over the top's rows, and the mesh on M8 and M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# stacked vias above M6 at the platform's default spacing break the via rules
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# cluster supply pins on M6 run east-west like M8, so the M9 straps drop onto them
+define_pdn_grid -name cluster -voltage_domains CORE -macro -cells viu_cluster
+add_pdn_connect -grid cluster -layers {M6 M9} -cut_pitch 0.114
+
+# SRAM rails on M4 meet the M5 straps that cross them
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 \
+  -halo [lrepeat 4 $sram_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+write_db $results/2_pdn.odb

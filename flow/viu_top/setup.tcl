@@ -1,0 +1,55 @@
+# cluster views
+set block_lefs [list $::env(CLUSTER_LEF)]
+set block_libs [dict create slow [list $::env(CLUSTER_LIB_SLOW)]]
+if {[info exists ::env(CLUSTER_LIB_FAST)]} {
+  dict set block_libs fast [list $::env(CLUSTER_LIB_FAST)]
+}
+
+source [file dirname [info script]]/../common/setup.tcl
+source $flow_dir/viu_top/settings.tcl
+
+# the platform leaves the mesh layers without resistance, which stops the grid analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc insts_of {master_name {pattern *}} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# request-grant loop from each cluster's request register through the hub to the
+# next-request select of each cluster; the worst pair of two clusters goes to the
+# stage's reports
+proc report_loop {stage} {
+  set worst {}
+  foreach launch {0 1 2 3} {
+    foreach capture {0 1 2 3} {
+      set paths [find_timing_paths -path_delay max -through [get_pins u_cluster$launch/req_*] \
+        -to [get_pins u_cluster$capture/req_grant]]
+      if {![llength $paths]} {
+        error "no timed path from u_cluster$launch through req_grant of u_cluster$capture"
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      puts [format "$stage: loop u_cluster%d to u_cluster%d, slack %.1f ps" $launch $capture $slack]
+      if {$launch != $capture && ($worst eq "" || $slack < [lindex $worst 0])} {
+        set worst [list $slack $launch $capture]
+      }
+    }
+  }
+  lassign $worst slack launch capture
+  puts [format "$stage: loop worst pair u_cluster%d to u_cluster%d, slack %.1f ps" $launch $capture $slack]
+  report_checks -path_delay max -through [get_pins u_cluster$launch/req_*] -to [get_pins u_cluster$capture/req_grant] \
+    -fields {slew capacitance fanout} -digits 1 > $::results/reports/${stage}_loop.rpt
+}

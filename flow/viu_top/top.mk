@@ -1,0 +1,36 @@
+CLUSTER_LEF := build/viu_cluster/views/viu_cluster.lef
+CLUSTER_LIB_SLOW := build/viu_cluster/views/viu_cluster_slow.lib
+CLUSTER_LIB_FAST := build/viu_cluster/views/viu_cluster_fast.lib
+export CLUSTER_LEF CLUSTER_LIB_SLOW CLUSTER_LIB_FAST
+
+TOP_SETUP := flow/viu_top/setup.tcl flow/viu_top/settings.tcl
+
+.PHONY: viu_top-congestion floorplan-check-test
+
+# the top's stages read the cluster's abstract and timing views
+build/viu_top/1_floorplan.odb: $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW) $(TOP_SETUP)
+build/viu_top/2_pdn.odb build/viu_top/3_place.odb: $(TOP_SETUP)
+build/viu_top/4_cts.odb build/viu_top/5_route.odb build/viu_top/6_final.odb: $(CLUSTER_LIB_FAST) $(TOP_SETUP)
+
+# floorplan and scan targets of a placed level, with the cluster's abstract at the top
+%-floorplan-check: build/%/3_place.def scripts/check_floorplan.tcl
+	mkdir -p build/$*/logs
+	FLOORPLAN_DEF=$< FLOORPLAN_LEFS="$(if $(filter viu_top,$*),$(CLUSTER_LEF))" \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/$*/logs/floorplan_check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) |passed, ' build/$*/logs/floorplan_check.log; exit $$status
+
+# global route of the placed top in OpenROAD, for the congestion map of the band
+viu_top-congestion: build/viu_top/3_place.def flow/viu_top/congestion.tcl
+	mkdir -p build/viu_top/logs
+	FLOORPLAN_DEF=$< RESULTS_DIR=build/viu_top QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) \
+	  -exit flow/viu_top/congestion.tcl > build/viu_top/logs/congestion.log 2>&1 \
+	  || (tail -20 build/viu_top/logs/congestion.log; exit 1)
+	grep -E '^band:' build/viu_top/logs/congestion.log
+
+# the floorplan check must fail on a pin that sits on the notch
+floorplan-check-test: tests/cases/floorplan_notch_pin.def scripts/check_floorplan.tcl
+	mkdir -p build/floorplan_check
+	! FLOORPLAN_DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/floorplan_check/notch_pin.log 2>&1
+	grep -E '^FAIL notch: .*pin hsel' build/floorplan_check/notch_pin.log
+	grep -E '^FAIL pins: .*hsel on notch' build/floorplan_check/notch_pin.log
+	grep -E '^[0-9]+ passed, [1-9][0-9]* failed' build/floorplan_check/notch_pin.log

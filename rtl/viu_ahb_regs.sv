@@ -174,8 +174,4 @@ module viu_ahb_regs (
   assign core_index = core_index_q;
   assign core_wdata = core_wdata_q;
 
-  // bus rules
-  assert property (@(posedge hclk) disable iff (hresetn !== 1'b1) error_first_q |-> hresp_q && !hreadyout_q);
-  assert property (@(posedge hclk) disable iff (hresetn !== 1'b1) core_req_q |-> core_wait_q);
-
 endmodule

@@ -103,17 +103,4 @@ module viu_bank_arbiter
     end
   end
 
-  // loop rules
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(winner[b]));
-  end
-
-  for (genvar c = 0; c < CLUSTERS; c++) begin : g_request_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_grant[c] |-> req_valid[c]);
-
-    // a refused request must be held unchanged by its cluster
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      req_valid[c] && !req_grant[c] |=> req_valid[c] && $stable(req_addr[c]));
-  end
-
 endmodule

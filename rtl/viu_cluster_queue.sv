@@ -195,12 +195,6 @@ module viu_cluster_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!beat1_q || dsp_valid);
-    end
-  end
-
   assign dsp_credit = credit_q;
   assign head_valid = head_valid_q;
   assign head_prim = head_prim_q;

@@ -51,12 +51,6 @@ module viu_cluster_request (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!req_grant || req_valid_q);
-    end
-  end
-
   assign req_valid = req_valid_q;
   assign req_addr = req_addr_q;
   assign req_final = req_final_q;

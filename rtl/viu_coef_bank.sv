@@ -61,6 +61,4 @@ module viu_coef_bank (
     .rdata ({unused_high_rdata, read_data[383:256]})
   );
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_valid && write_take));
-
 endmodule

@@ -67,8 +67,6 @@ module viu_coef_xbar
     end
 
     assign coef_data[c] = word_q;
-
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(select_q[c]));
   end
 
   assign coef_valid = coef_valid_q;

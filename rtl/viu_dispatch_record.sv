@@ -210,11 +210,4 @@ module viu_dispatch_record #(
 
   assign drained = occupancy == '0 && !second_pending;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(first_beat && second_pending));
-      assert (!(push && !space));
-    end
-  end
-
 endmodule

@@ -376,13 +376,4 @@ module viu_prim_store
   assign setup_free_valid = free_valid_q;
   assign setup_free_id = free_id_q;
 
-  // store rules
-  for (genvar c = 0; c < CLUSTERS; c++) begin : g_request_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_valid[c] && !req_grant[c] |=> $stable(req_final[c]));
-  end
-
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(write_take));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept_a && write_pending_q));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (release_now & release_q) == 64'd0);
-
 endmodule

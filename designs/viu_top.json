@@ -68,7 +68,8 @@
       "+test=core_reset_ahb",
       "+test=slivers",
       "+test=reuse",
-      "+test=modes"
+      "+test=modes",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

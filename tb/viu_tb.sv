@@ -1,0 +1,2573 @@
+module viu_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import viu_pkg::*;
+  import viu_ref_pkg::*;
+
+  localparam int TAGS = 256;
+  localparam int IDS = 64;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_FSTATUS = 12'h008;
+  localparam logic [11:0] REG_SCRATCH = 12'h00C;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_ERROR = 12'h014;
+  localparam logic [11:0] REG_QUAD_COUNT = 12'h018;
+  localparam logic [11:0] REG_BEAT_COUNT = 12'h01C;
+  localparam logic [11:0] REG_REFUSE_COUNT = 12'h020;
+  localparam logic [11:0] REG_MERGE_COUNT = 12'h024;
+
+  localparam logic [31:0] ID_VALUE = 32'h5649_5501;
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_0080;
+
+  // core side
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic quad_valid = 1'b0;
+  wire quad_ready;
+  logic [63:0] quad_data = '0;
+  logic setup_valid = 1'b0;
+  wire setup_ready;
+  logic [127:0] setup_data = '0;
+  wire setup_free_valid;
+  wire [5:0] setup_free_id;
+  wire [3:0] rf_valid;
+  logic [3:0] rf_ready = '0;
+  wire [127:0] rf_data [4];
+  wire [7:0] rf_tag [4];
+  wire [1:0] rf_pixel [4];
+  wire [1:0] rf_attr [4];
+  wire [3:0] rf_last;
+
+  // fabric side
+  logic hclk = 1'b0;
+  logic hresetn = 1'b0;
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  wire hready;
+  wire hreadyout;
+  wire [31:0] hrdata;
+  wire hresp;
+  wire [11:0] scan_out;
+
+  viu_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .quad_valid       (quad_valid),
+    .quad_ready       (quad_ready),
+    .quad_data        (quad_data),
+    .setup_valid      (setup_valid),
+    .setup_ready      (setup_ready),
+    .setup_data       (setup_data),
+    .setup_free_valid (setup_free_valid),
+    .setup_free_id    (setup_free_id),
+    .rf0_valid        (rf_valid[0]),
+    .rf0_ready        (rf_ready[0]),
+    .rf0_data         (rf_data[0]),
+    .rf0_tag          (rf_tag[0]),
+    .rf0_pixel        (rf_pixel[0]),
+    .rf0_attr         (rf_attr[0]),
+    .rf0_last         (rf_last[0]),
+    .rf1_valid        (rf_valid[1]),
+    .rf1_ready        (rf_ready[1]),
+    .rf1_data         (rf_data[1]),
+    .rf1_tag          (rf_tag[1]),
+    .rf1_pixel        (rf_pixel[1]),
+    .rf1_attr         (rf_attr[1]),
+    .rf1_last         (rf_last[1]),
+    .rf2_valid        (rf_valid[2]),
+    .rf2_ready        (rf_ready[2]),
+    .rf2_data         (rf_data[2]),
+    .rf2_tag          (rf_tag[2]),
+    .rf2_pixel        (rf_pixel[2]),
+    .rf2_attr         (rf_attr[2]),
+    .rf2_last         (rf_last[2]),
+    .rf3_valid        (rf_valid[3]),
+    .rf3_ready        (rf_ready[3]),
+    .rf3_data         (rf_data[3]),
+    .rf3_tag          (rf_tag[3]),
+    .rf3_pixel        (rf_pixel[3]),
+    .rf3_attr         (rf_attr[3]),
+    .rf3_last         (rf_last[3]),
+    .hclk             (hclk),
+    .hresetn          (hresetn),
+    .hsel             (hsel),
+    .haddr            (haddr),
+    .htrans           (htrans),
+    .hwrite           (hwrite),
+    .hsize            (hsize),
+    .hwdata           (hwdata),
+    .hready           (hready),
+    .hreadyout        (hreadyout),
+    .hrdata           (hrdata),
+    .hresp            (hresp),
+    .scan_en          (1'b0),
+    .scan_in          (12'h000),
+    .scan_out         (scan_out)
+  );
+
+  // run control
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.0;
+  int errors = 0;
+  int cycle = 0;
+  int watchdog_cycles = 60000;
+  bit monitor_on = 1'b0;
+  bit ahb_monitor_on = 1'b0;
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+    if (errors >= 20) begin
+      finish_run();
+    end
+  endfunction
+
+  // random numbers
+  // A private generator keeps the traffic identical in every simulator.
+  int unsigned traffic_state = 32'h1234_5677;
+  int unsigned program_state = 32'h0BAD_F00D;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // hclk is 2.5 ns with an offset that is no multiple of the clk period
+  initial begin
+    #0.37;
+    forever begin
+      #1.25;
+      hclk = ~hclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still busy after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+  end
+
+  task automatic tick();
+    @(posedge clk);
+    #(period_ns * 0.1);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      tick();
+    end
+  endtask
+
+  // primitives
+  typedef struct packed {
+    logic [31:0] aq;
+    logic [31:0] bq;
+    logic [31:0] cq;
+    logic [1:0] count;
+    logic [3:0][1:0] modes;
+    logic [1:0] provoking;
+    logic [3:0][3:0][31:0] a;
+    logic [3:0][3:0][31:0] b;
+    logic [3:0][3:0][31:0] c;
+  } prim_t;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [5:0] id;
+    logic header;
+    logic last;
+    logic duplicate;
+  } beat_t;
+
+  typedef struct packed {
+    logic [5:0] id;
+    logic [10:0] x;
+    logic [10:0] y;
+    logic [15:0] coverage;
+    logic [3:0] mask;
+    logic [1:0] location;
+    logic [1:0] sample;
+    logic [1:0] count;
+    logic last;
+    logic spare;
+    logic after_packet;
+  } quad_t;
+
+  prim_t prim_data [IDS];
+  bit prim_used [IDS];
+  bit prim_written [IDS];
+  bit prim_closed [IDS];
+  bit prim_generated [IDS];
+  int prim_release_cycle [IDS];
+  int prims_created = 0;
+  int prims_open = 0;
+  int releases = 0;
+
+  beat_t setup_queue [$];
+  quad_t quad_queue [$];
+
+  // quads in flight, by tag
+  bit tag_busy [TAGS];
+  bit tag_accepted [TAGS];
+  bit tag_covered [TAGS];
+  int tag_arrival [TAGS];
+  int tag_port [TAGS];
+  int tag_beats [TAGS];
+  int tag_next [TAGS];
+  int tag_prim [TAGS];
+  int tag_expected_port [TAGS];
+  logic [127:0] tag_expect [TAGS][16];
+  logic [1:0] tag_modes [TAGS][4];
+  int tag_pointer = 0;
+  int covered_outstanding = 0;
+  int empty_tag [$];
+  int empty_arrival [$];
+
+  // Covered quads go to clusters 0, 1, 2, 3, 0 and so on while no cluster is
+  // short of credits. A queue never holds more than the quads sent to its
+  // cluster and not yet finished on its port, so the order is predicted
+  // until that count could reach 64.
+  int round_robin_next = 0;
+  bit round_robin_known = 1'b1;
+  int cluster_outstanding [4];
+
+  // per port
+  int port_tag [4];
+  int port_last_arrival [4];
+  bit port_stalled [4];
+  logic [140:0] port_held [4];
+
+  // counters
+  int arrival_count = 0;
+  int quads_accepted = 0;
+  int quads_done = 0;
+  int beats_total = 0;
+  int beats_port [4];
+  int early_quads = 0;
+  int window_start = -1;
+  int window_end = -1;
+  int window_beats = 0;
+  int first_beat_cycle = -1;
+
+  // expected ERROR register
+  logic [2:0] error_expect = '0;
+  logic [5:0] error_id_expect = '0;
+
+  // traffic knobs
+  bit traffic_on = 1'b0;
+  int traffic_prims_left = 0;
+  int traffic_lookahead = 6;
+  int traffic_attrs_min = 1;
+  int traffic_attrs_max = 4;
+  int traffic_quads_min = 1;
+  int traffic_quads_max = 8;
+  int traffic_special_percent = 0;
+  int traffic_empty_percent = 0;
+  int traffic_reserved_percent = 0;
+  int traffic_mismatch_percent = 0;
+  int traffic_early_percent = 0;
+  int traffic_spare_percent = 0;
+  logic [3:0] traffic_bank_mask = 4'hF;
+  int setup_gap_percent = 0;
+  int quad_gap_percent = 0;
+  int rf_policy [4];
+  int rf_stall_percent [4];
+  int rf_stall_length [4];
+  int rf_burst_left [4];
+  bit rf_burst_ready [4];
+  logic [3:0] rf_hold = '0;
+
+  // driver state
+  bit quad_presented = 1'b0;
+  int quad_presented_tag = 0;
+  bit setup_presented = 1'b0;
+  bit quad_junk = 1'b0;
+  bit setup_junk = 1'b0;
+  int setup_header_cycle = -1;
+
+  // core reset tracking
+  bit rst_n_request = 1'b0;
+  bit rst_low = 1'b1;
+  bit power_on_done = 1'b0;
+  bit reset_seen = 1'b0;
+  bit clear_pending = 1'b0;
+  int fall_cycle = 0;
+  int rise_cycle = 0;
+  int ready_delay_quad = -1;
+  int ready_delay_setup = -1;
+  int ready_delay = -1;
+  int ready_delay_max = -1;
+  int ids_at_reset [$];
+  int first_quad_cycle = -1;
+  int first_setup_cycle = -1;
+
+  // random primitives and quads
+  // Generators and model calls are class methods, because Verilator inlines a
+  // plain function into every caller and the build then takes many minutes.
+  typedef struct packed {
+    logic [1:0] count;
+    logic last;
+    logic covered;
+    logic [7:0] reserved_percent;
+    logic [7:0] mismatch_percent;
+    logic [7:0] spare_percent;
+    logic [7:0] early_percent;
+  } quad_choice_t;
+
+  class stimulus;
+
+    static function int unsigned next_random(inout int unsigned state);
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    static function logic [31:0] special_float(inout int unsigned state);
+      case (next_random(state) % 18)
+        0: return 32'h0000_0000;
+        1: return 32'h8000_0000;
+        2: return 32'h0000_0001;
+        3: return 32'h807F_FFFF;
+        4: return 32'h0080_0000;
+        5: return 32'h7F80_0000;
+        6: return 32'hFF80_0000;
+        7: return 32'h7FC0_0000;
+        8: return 32'h7F80_0001;
+        9: return 32'hFFFF_FFFF;
+        10: return 32'h7F7F_FFFF;
+        11: return 32'hFF7F_FFFF;
+        12: return 32'h3F80_0000;
+        13: return 32'h0100_0000;
+        14: return 32'h7E80_0000;
+        15: return 32'h0080_0001;
+        16: return 32'h3400_0000;
+        default: return next_random(state);
+      endcase
+    endfunction
+
+    // sign * value * 2^-shift, for values that binary32 holds exactly
+    static function logic [31:0] exact(input bit sign, input int value, input int shift);
+      return ref_round(sign, ref_wide_t'(value), -shift);
+    endfunction
+
+    static function logic [31:0] coefficient(inout int unsigned state, input int low, input int high,
+                                             input bit signed_value, input int special_percent);
+      logic sign;
+      logic [7:0] exponent;
+      if (int'(next_random(state) % 100) < special_percent) begin
+        return special_float(state);
+      end
+      sign = signed_value ? 1'(next_random(state)) : 1'b0;
+      exponent = 8'(low + int'(next_random(state) % (high - low + 1)));
+      return {sign, exponent, 23'(next_random(state))};
+    endfunction
+
+    static function prim_t make_prim(inout int unsigned state, input int attrs, input int special_percent);
+      prim_t p;
+      p = '0;
+      p.count = 2'(attrs - 1);
+      p.provoking = 2'(next_random(state));
+      p.aq = coefficient(state, 106, 117, 1'b1, special_percent);
+      p.bq = coefficient(state, 106, 117, 1'b1, special_percent);
+      p.cq = coefficient(state, 126, 127, 1'b0, special_percent);
+      for (int attr = 0; attr < 4; attr++) begin
+        p.modes[attr] = 2'(next_random(state));
+        for (int comp = 0; comp < 4; comp++) begin
+          if (attr < attrs) begin
+            p.a[attr][comp] = coefficient(state, 105, 124, 1'b1, special_percent);
+            p.b[attr][comp] = coefficient(state, 105, 124, 1'b1, special_percent);
+            p.c[attr][comp] = coefficient(state, 115, 135, 1'b1, special_percent);
+          end
+        end
+      end
+      return p;
+    endfunction
+
+    static function quad_t make_quad(inout int unsigned state, input int id, input quad_choice_t choice);
+      quad_t q;
+      int shape;
+      q = '0;
+      q.id = 6'(id);
+      q.x = 11'(next_random(state));
+      q.y = 11'(next_random(state));
+      if (next_random(state) % 10 == 0) begin
+        q.x = next_random(state) % 2 == 0 ? 11'h000 : 11'h7FF;
+      end
+      if (next_random(state) % 10 == 0) begin
+        q.y = next_random(state) % 2 == 0 ? 11'h000 : 11'h7FF;
+      end
+      shape = int'(next_random(state) % 100);
+      if (!choice.covered) begin
+        q.coverage = '0;
+      end else if (shape < 30) begin
+        q.coverage = 16'hFFFF;
+      end else if (shape < 50) begin
+        q.coverage = 16'(1 + next_random(state) % 15);
+        q.coverage = q.coverage << (4 * (next_random(state) % 4));
+      end else begin
+        q.coverage = 16'(next_random(state));
+        if (q.coverage == '0) begin
+          q.coverage = 16'h8000;
+        end
+      end
+      q.mask = next_random(state) % 100 < 60 ? 4'hF : 4'(next_random(state));
+      q.location = 2'(next_random(state) % 3);
+      if (choice.covered && next_random(state) % 100 < choice.reserved_percent) begin
+        q.location = 2'd3;
+      end
+      q.sample = 2'(next_random(state));
+      q.count = choice.count;
+      if (choice.covered && next_random(state) % 100 < choice.mismatch_percent) begin
+        q.count = 2'(int'(q.count) + 1 + int'(next_random(state) % 3));
+      end
+      q.last = choice.last;
+      q.spare = 1'(next_random(state) % 100 < choice.spare_percent);
+      q.after_packet = 1'(next_random(state) % 100 >= choice.early_percent);
+      return q;
+    endfunction
+
+  endclass
+
+  function automatic int draw(input int limit);
+    return int'(stimulus::next_random(traffic_state) % limit);
+  endfunction
+
+  function automatic int pick(input int limit);
+    return int'(stimulus::next_random(program_state) % limit);
+  endfunction
+
+  function automatic prim_t random_prim(input int attrs, input int special_percent);
+    return stimulus::make_prim(traffic_state, attrs, special_percent);
+  endfunction
+
+  function automatic quad_t random_quad(input int id, input bit last, input bit covered);
+    quad_choice_t choice;
+    choice.count = prim_data[id].count;
+    choice.last = last;
+    choice.covered = covered;
+    choice.reserved_percent = 8'(traffic_reserved_percent);
+    choice.mismatch_percent = 8'(traffic_mismatch_percent);
+    choice.spare_percent = 8'(traffic_spare_percent);
+    choice.early_percent = 8'(traffic_early_percent);
+    return stimulus::make_quad(traffic_state, id, choice);
+  endfunction
+
+  function automatic logic [127:0] header_word(input int id, input prim_t p);
+    return {14'h0, p.provoking, p.modes, p.count, 6'(id), p.cq, p.bq, p.aq};
+  endfunction
+
+  function automatic logic [63:0] quad_word(input quad_t q, input int tag);
+    return {q.spare, q.last, 8'(tag), q.count, q.sample, q.location, q.mask, q.coverage, q.y, q.x, q.id};
+  endfunction
+
+  // queues toward the ports
+  function automatic void queue_packet(input int id, input prim_t p, input bit duplicate);
+    beat_t beat;
+    if (!duplicate) begin
+      prim_data[id] = p;
+      prim_used[id] = 1'b1;
+      prim_written[id] = 1'b0;
+      prim_closed[id] = 1'b0;
+      prim_generated[id] = 1'b0;
+      prims_created++;
+    end
+    beat = '0;
+    beat.id = 6'(id);
+    beat.duplicate = duplicate;
+    beat.header = 1'b1;
+    beat.data = header_word(id, p);
+    setup_queue.push_back(beat);
+    beat.header = 1'b0;
+    for (int attr = 0; attr <= int'(p.count); attr++) begin
+      beat.data = p.a[attr];
+      setup_queue.push_back(beat);
+      beat.data = p.b[attr];
+      setup_queue.push_back(beat);
+      beat.data = p.c[attr];
+      beat.last = 1'(attr == int'(p.count));
+      setup_queue.push_back(beat);
+    end
+  endfunction
+
+  function automatic void queue_quad(input quad_t q);
+    quad_queue.push_back(q);
+  endfunction
+
+  function automatic int pick_free_id(input logic [3:0] banks);
+    int candidates [$];
+    for (int id = 0; id < IDS; id++) begin
+      if (!prim_used[id] && banks[id % 4]) begin
+        candidates.push_back(id);
+      end
+    end
+    if (candidates.size() == 0) begin
+      return -1;
+    end
+    return candidates[draw(candidates.size())];
+  endfunction
+
+  function automatic void generate_prim(input int id);
+    int attrs;
+    int quads;
+    prim_t p;
+    attrs = traffic_attrs_min + draw(traffic_attrs_max - traffic_attrs_min + 1);
+    quads = traffic_quads_min + draw(traffic_quads_max - traffic_quads_min + 1);
+    p = random_prim(attrs, traffic_special_percent);
+    queue_packet(id, p, 1'b0);
+    prim_generated[id] = 1'b1;
+    prims_open++;
+    for (int i = 0; i < quads; i++) begin
+      queue_quad(random_quad(id, 1'(i == quads - 1), 1'(draw(100) >= traffic_empty_percent)));
+    end
+  endfunction
+
+  // tags
+  function automatic int allocate_tag();
+    for (int i = 0; i < TAGS; i++) begin
+      int tag;
+      tag = (tag_pointer + i) % TAGS;
+      if (!tag_busy[tag]) begin
+        tag_pointer = (tag + 1) % TAGS;
+        tag_busy[tag] = 1'b1;
+        tag_accepted[tag] = 1'b0;
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void free_tag(input int tag);
+    tag_busy[tag] = 1'b0;
+    tag_accepted[tag] = 1'b0;
+  endfunction
+
+  // expected results of a quad, fixed when the quad is accepted
+  class expectation;
+
+    static function logic [31:0] pixel_w(input prim_t p, input logic [31:0] x, input logic [31:0] y);
+      return ref_w(p.aq, p.bq, p.cq, x, y);
+    endfunction
+
+    static function logic [31:0] component(input logic [1:0] mode, input logic [31:0] a, input logic [31:0] b,
+                                           input logic [31:0] c, input logic [31:0] x, input logic [31:0] y,
+                                           input logic [31:0] w);
+      return ref_component(mode, a, b, c, x, y, w);
+    endfunction
+
+    static function logic [15:0][127:0] quad_results(input prim_t p, input quad_t q);
+      logic [15:0][127:0] results;
+      logic [2:0] code;
+      logic [31:0] x;
+      logic [31:0] y;
+      logic [31:0] w;
+      results = '0;
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        code = ref_point_code(q.location, q.sample, q.coverage[4*pixel +: 4], q.mask);
+        x = ref_point_x(q.x, 2'(pixel), code);
+        y = ref_point_y(q.y, 2'(pixel), code);
+        w = pixel_w(p, x, y);
+        for (int attr = 0; attr <= int'(p.count); attr++) begin
+          for (int comp = 0; comp < 4; comp++) begin
+            results[4*attr + pixel][32*comp +: 32] =
+              component(p.modes[attr], p.a[attr][comp], p.b[attr][comp], p.c[attr][comp], x, y, w);
+          end
+        end
+      end
+      return results;
+    endfunction
+
+  endclass
+
+  function automatic void expect_quad(input int tag, input quad_t q);
+    logic [15:0][127:0] results;
+    results = expectation::quad_results(prim_data[q.id], q);
+    tag_beats[tag] = 4 * (int'(prim_data[q.id].count) + 1);
+    tag_prim[tag] = int'(q.id);
+    for (int attr = 0; attr < 4; attr++) begin
+      tag_modes[tag][attr] = prim_data[q.id].modes[attr];
+    end
+    for (int index = 0; index < 16; index++) begin
+      tag_expect[tag][index] = results[index];
+    end
+  endfunction
+
+  // scoreboard after a core reset
+  function automatic void clear_scoreboard();
+    ids_at_reset.delete();
+    for (int id = 0; id < IDS; id++) begin
+      if (prim_used[id]) begin
+        ids_at_reset.push_back(id);
+      end
+      prim_used[id] = 1'b0;
+      prim_written[id] = 1'b0;
+      prim_closed[id] = 1'b0;
+    end
+    for (int tag = 0; tag < TAGS; tag++) begin
+      free_tag(tag);
+    end
+    for (int port = 0; port < 4; port++) begin
+      port_tag[port] = -1;
+      port_stalled[port] = 1'b0;
+      cluster_outstanding[port] = 0;
+    end
+    round_robin_next = 0;
+    round_robin_known = 1'b1;
+    setup_queue.delete();
+    quad_queue.delete();
+    empty_tag.delete();
+    empty_arrival.delete();
+    quad_presented = 1'b0;
+    setup_presented = 1'b0;
+    covered_outstanding = 0;
+    prims_open = 0;
+    error_expect = '0;
+    clear_pending = 1'b0;
+  endfunction
+
+  // core drivers, a fifth of a period after the rising edge
+  function automatic void drive_core();
+    bit junk;
+
+    // core reset pin
+    if (rst_n_request != rst_n) begin
+      rst_n = rst_n_request;
+      if (!rst_n_request) begin
+        fall_cycle = cycle;
+        rst_low = 1'b1;
+        if (power_on_done) begin
+          reset_seen = 1'b1;
+          clear_pending = 1'b1;
+        end
+      end else begin
+        rise_cycle = cycle;
+        rst_low = 1'b0;
+        if (!power_on_done) begin
+          monitor_on = 1'b1;
+        end
+      end
+    end
+
+    // Inputs stay valid while rst_n is low, to show that nothing is taken, and
+    // stay idle from its rise until the scoreboard has been cleared.
+    junk = power_on_done && (rst_low || clear_pending);
+
+    // traffic generator
+    if (traffic_on && !junk && traffic_prims_left > 0 && prims_open < traffic_lookahead) begin
+      int id;
+      id = pick_free_id(traffic_bank_mask);
+      if (id >= 0) begin
+        generate_prim(id);
+        traffic_prims_left--;
+      end
+    end
+
+    // quad port
+    quad_junk = junk;
+    if (junk) begin
+      if (quad_presented) begin
+        free_tag(quad_presented_tag);
+        quad_presented = 1'b0;
+      end
+      quad_valid = rst_low;
+      quad_data = quad_word(random_quad(draw(IDS), 1'b0, 1'b0), TAGS - 1);
+    end else if (!quad_presented) begin
+      quad_valid = 1'b0;
+      if (traffic_on && quad_queue.size() > 0 && draw(100) >= quad_gap_percent) begin
+        quad_t q;
+        q = quad_queue[0];
+        if (!q.after_packet || prim_written[q.id]) begin
+          int tag;
+          tag = allocate_tag();
+          if (tag >= 0) begin
+            quad_presented = 1'b1;
+            quad_presented_tag = tag;
+            quad_valid = 1'b1;
+            quad_data = quad_word(q, tag);
+          end
+        end
+      end
+    end
+
+    // setup port
+    setup_junk = junk;
+    if (junk) begin
+      setup_presented = 1'b0;
+      setup_valid = rst_low;
+      setup_data = '0;
+    end else if (!setup_presented) begin
+      setup_valid = 1'b0;
+      if (traffic_on && setup_queue.size() > 0 && draw(100) >= setup_gap_percent) begin
+        setup_presented = 1'b1;
+        setup_valid = 1'b1;
+        setup_data = setup_queue[0].data;
+        if (setup_queue[0].header) begin
+          setup_header_cycle = cycle;
+        end
+      end
+    end
+
+    // register-file ports
+    for (int port = 0; port < 4; port++) begin
+      bit ready;
+      case (rf_policy[port])
+        1: ready = draw(100) >= rf_stall_percent[port];
+        2: begin
+          if (rf_burst_left[port] == 0) begin
+            rf_burst_ready[port] = !rf_burst_ready[port];
+            rf_burst_left[port] = 1 + draw(rf_burst_ready[port] ? 40 : rf_stall_length[port]);
+          end
+          rf_burst_left[port]--;
+          ready = rf_burst_ready[port];
+        end
+        default: ready = 1'b1;
+      endcase
+      rf_ready[port] = ready && !rf_hold[port];
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    #(period_ns * 0.2);
+    drive_core();
+  end
+
+  // port monitors, on the falling edge
+  function automatic bit in_reset(input int assert_delay, input int release_delay);
+    if (!reset_seen || ready_delay < 0) begin
+      return 1'b0;
+    end
+    return cycle >= fall_cycle + assert_delay + 1 && (rst_low || cycle < rise_cycle + release_delay);
+  endfunction
+
+  function automatic bit near_reset();
+    if (!reset_seen) begin
+      return 1'b0;
+    end
+    return cycle >= fall_cycle && (rst_low || clear_pending || cycle < rise_cycle + ready_delay_max + 2);
+  endfunction
+
+  function automatic void accept_quad();
+    quad_t q;
+    int tag;
+    if (first_quad_cycle < 0) begin
+      first_quad_cycle = cycle;
+    end
+    q = quad_queue.pop_front();
+    tag = quad_presented_tag;
+    quad_presented = 1'b0;
+    arrival_count++;
+    quads_accepted++;
+    tag_accepted[tag] = 1'b1;
+    tag_arrival[tag] = arrival_count;
+    tag_port[tag] = -1;
+    tag_next[tag] = 0;
+    tag_covered[tag] = q.coverage != '0;
+    if (!prim_used[q.id]) begin
+      fail($sformatf("bench sent quad %0d for free primitive %0d", tag, q.id));
+    end
+    if (!prim_written[q.id]) begin
+      early_quads++;
+    end
+    if (q.last) begin
+      if (prim_closed[q.id]) begin
+        fail($sformatf("bench sent a second last quad for primitive %0d", q.id));
+      end
+      prim_closed[q.id] = 1'b1;
+      if (prim_generated[q.id]) begin
+        prims_open--;
+      end
+    end
+    tag_expected_port[tag] = -1;
+    if (tag_covered[tag]) begin
+      expect_quad(tag, q);
+      covered_outstanding++;
+      if (round_robin_known && cluster_outstanding[round_robin_next] < 64) begin
+        tag_expected_port[tag] = round_robin_next;
+        cluster_outstanding[round_robin_next]++;
+        round_robin_next = (round_robin_next + 1) % 4;
+      end else begin
+        round_robin_known = 1'b0;
+      end
+      if (q.location == 2'd3) begin
+        error_expect[2] = 1'b1;
+      end
+      if (q.count != prim_data[q.id].count) begin
+        error_expect[1] = 1'b1;
+      end
+    end else begin
+      empty_tag.push_back(tag);
+      empty_arrival.push_back(arrival_count);
+    end
+  endfunction
+
+  function automatic void accept_setup_beat();
+    beat_t beat;
+    if (first_setup_cycle < 0) begin
+      first_setup_cycle = cycle;
+    end
+    beat = setup_queue.pop_front();
+    setup_presented = 1'b0;
+    if (beat.duplicate && beat.header) begin
+      if (!error_expect[0]) begin
+        error_id_expect = beat.id;
+      end
+      error_expect[0] = 1'b1;
+    end
+    if (!beat.duplicate && beat.last) begin
+      prim_written[beat.id] = 1'b1;
+    end
+  endfunction
+
+  function automatic void take_release();
+    int id;
+    id = int'(setup_free_id);
+    if ($isunknown(setup_free_id)) begin
+      fail("setup_free_id unknown while setup_free_valid is high");
+    end else if (!prim_used[id]) begin
+      fail($sformatf("primitive %0d released but not in use (second release or never written)", id));
+    end else if (!prim_written[id]) begin
+      fail($sformatf("primitive %0d released before its packet was written", id));
+    end else if (!prim_closed[id]) begin
+      fail($sformatf("primitive %0d released before its last quad was sent", id));
+    end else begin
+      prim_used[id] = 1'b0;
+      prim_release_cycle[id] = cycle;
+      releases++;
+    end
+  endfunction
+
+  function automatic void free_empty_quads(input int arrival);
+    while (empty_arrival.size() > 0 && empty_arrival[0] < arrival) begin
+      free_tag(empty_tag[0]);
+      void'(empty_tag.pop_front());
+      void'(empty_arrival.pop_front());
+    end
+  endfunction
+
+  function automatic void complete_quad(input int port, input int tag);
+    if (tag_expected_port[tag] >= 0) begin
+      cluster_outstanding[tag_expected_port[tag]]--;
+    end
+    port_last_arrival[port] = tag_arrival[tag];
+    port_tag[port] = -1;
+    covered_outstanding--;
+    quads_done++;
+    free_tag(tag);
+  endfunction
+
+  function automatic void take_beat(input int port);
+    int tag;
+    int index;
+    int attr;
+    int pixel;
+    logic [127:0] expected;
+    tag = int'(rf_tag[port]);
+    beats_total++;
+    beats_port[port]++;
+    if (first_beat_cycle < 0) begin
+      first_beat_cycle = cycle;
+    end
+    if (window_start >= 0 && cycle >= window_start && cycle < window_end) begin
+      window_beats++;
+    end
+    if ($isunknown(rf_tag[port])) begin
+      fail($sformatf("rf%0d_tag unknown on a beat", port));
+      return;
+    end
+    if (port_tag[port] < 0) begin
+      if (!tag_busy[tag] || !tag_accepted[tag]) begin
+        fail($sformatf("rf%0d: beat with tag %0d, which no quad in flight has", port, tag));
+        return;
+      end
+      if (!tag_covered[tag]) begin
+        fail($sformatf("rf%0d: results for quad %0d, whose coverage is zero", port, tag));
+        return;
+      end
+      if (tag_port[tag] >= 0) begin
+        fail($sformatf("rf%0d: quad %0d already delivered on rf%0d", port, tag, tag_port[tag]));
+        return;
+      end
+      if (tag_arrival[tag] <= port_last_arrival[port]) begin
+        fail($sformatf("rf%0d: quad %0d (arrival %0d) after a later quad (arrival %0d)", port, tag, tag_arrival[tag],
+                       port_last_arrival[port]));
+      end
+      if (tag_expected_port[tag] >= 0 && tag_expected_port[tag] != port) begin
+        fail($sformatf("quad %0d (arrival %0d) came out on rf%0d, but round robin sends it to cluster %0d", tag,
+                       tag_arrival[tag], port, tag_expected_port[tag]));
+      end
+      tag_port[tag] = port;
+      port_tag[port] = tag;
+      free_empty_quads(tag_arrival[tag]);
+    end else if (tag != port_tag[port]) begin
+      fail($sformatf("rf%0d: beat of quad %0d while quad %0d is unfinished", port, tag, port_tag[port]));
+      return;
+    end
+    index = tag_next[tag];
+    attr = index / 4;
+    pixel = index % 4;
+    expected = tag_expect[tag][index];
+    if (rf_attr[port] !== 2'(attr) || rf_pixel[port] !== 2'(pixel)) begin
+      fail($sformatf("rf%0d: quad %0d beat %0d is attribute %0d pixel %0d, expected attribute %0d pixel %0d", port,
+                     tag, index, rf_attr[port], rf_pixel[port], attr, pixel));
+    end
+    if (rf_data[port] !== expected) begin
+      fail($sformatf("rf%0d: quad %0d (primitive %0d) attribute %0d mode %0d pixel %0d: got %h %h %h %h, expected %h %h %h %h",
+                     port, tag, tag_prim[tag], attr, tag_modes[tag][attr], pixel,
+                     rf_data[port][127:96], rf_data[port][95:64], rf_data[port][63:32], rf_data[port][31:0],
+                     expected[127:96], expected[95:64], expected[63:32], expected[31:0]));
+    end
+    if (rf_last[port] !== 1'(index == tag_beats[tag] - 1)) begin
+      fail($sformatf("rf%0d: quad %0d beat %0d of %0d has last = %b", port, tag, index, tag_beats[tag], rf_last[port]));
+    end
+    tag_next[tag] = index + 1;
+    if (index >= tag_beats[tag] - 1 || rf_last[port] === 1'b1) begin
+      complete_quad(port, tag);
+    end
+  endfunction
+
+  function automatic void sample_core();
+    if (clear_pending && ready_delay >= 0 && cycle >= fall_cycle + ready_delay_max + 1) begin
+      clear_scoreboard();
+    end
+
+    // control outputs are never unknown once reset has acted
+    if ($isunknown({quad_ready, setup_ready, setup_free_valid, rf_valid})) begin
+      fail($sformatf("unknown control output: quad_ready %b setup_ready %b setup_free_valid %b rf_valid %b", quad_ready,
+                     setup_ready, setup_free_valid, rf_valid));
+    end
+
+    // reset delay, measured once after power-on
+    if (!power_on_done) begin
+      if (ready_delay_quad < 0 && quad_ready === 1'b1) begin
+        ready_delay_quad = cycle - rise_cycle;
+      end
+      if (ready_delay_setup < 0 && setup_ready === 1'b1) begin
+        ready_delay_setup = cycle - rise_cycle;
+      end
+    end
+
+    // nothing moves while the logic is in reset
+    if (in_reset(ready_delay_quad, ready_delay_quad) && quad_ready === 1'b1) begin
+      fail("quad_ready high while the core is in reset");
+    end
+    if (in_reset(ready_delay_setup, ready_delay_setup) && setup_ready === 1'b1) begin
+      fail("setup_ready high while the core is in reset");
+    end
+    if (in_reset(ready_delay_max, ready_delay) && rf_valid !== 4'b0000) begin
+      fail($sformatf("rf valid %b while the core is in reset", rf_valid));
+    end
+    if (in_reset(ready_delay_max, ready_delay) && setup_free_valid === 1'b1) begin
+      fail("setup_free_valid high while the core is in reset");
+    end
+
+    // quad port
+    if (quad_valid && quad_ready === 1'b1 && !quad_junk) begin
+      if (quad_presented) begin
+        accept_quad();
+      end
+    end
+
+    // setup port
+    if (setup_valid && setup_ready === 1'b1 && !setup_junk) begin
+      if (setup_presented) begin
+        accept_setup_beat();
+      end
+    end
+
+    // released primitives
+    if (setup_free_valid === 1'b1) begin
+      take_release();
+    end
+
+    // register-file ports
+    for (int port = 0; port < 4; port++) begin
+      logic [140:0] held;
+      held = {rf_data[port], rf_tag[port], rf_pixel[port], rf_attr[port], rf_last[port]};
+      if (near_reset()) begin
+        port_stalled[port] = 1'b0;
+      end else if (port_stalled[port] && (rf_valid[port] !== 1'b1 || held !== port_held[port])) begin
+        fail($sformatf("rf%0d: beat withdrawn or changed while rf%0d_ready was low", port, port));
+      end
+      if (rf_valid[port] === 1'b1) begin
+        if (rf_ready[port]) begin
+          take_beat(port);
+        end
+        port_stalled[port] = !rf_ready[port];
+        port_held[port] = held;
+      end else begin
+        port_stalled[port] = 1'b0;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (monitor_on) begin
+      sample_core();
+    end
+  end
+
+  // AHB-Lite master, with a second slave that inserts wait states
+  typedef struct packed {
+    logic ours;
+    logic idle;
+    logic write;
+    logic [11:0] addr;
+    logic [2:0] size;
+    logic [31:0] wdata;
+    logic [7:0] waits;
+  } ahb_op_t;
+
+  ahb_op_t ahb_ops [$];
+  logic [31:0] ahb_rdata [$];
+  logic ahb_resp [$];
+  bit ahb_data_phase_ours = 1'b0;
+  bit ahb_other_ready = 1'b1;
+  bit ahb_aborted = 1'b0;
+  bit ahb_release_reset = 1'b0;
+  int ahb_longest_wait = 0;
+
+  assign hready = ahb_data_phase_ours ? hreadyout : ahb_other_ready;
+
+  int fabric_reset_edges = 0;
+
+  always @(posedge hclk) begin
+    fabric_reset_edges <= hresetn ? 0 : fabric_reset_edges + 1;
+  end
+
+  always @(negedge hclk) begin
+    if (ahb_monitor_on && hresetn && $isunknown({hreadyout, hresp})) begin
+      fail($sformatf("unknown AHB response: hreadyout %b hresp %b", hreadyout, hresp));
+    end
+    if (ahb_monitor_on && !hresetn && fabric_reset_edges > 0 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      fail($sformatf("hreadyout %b hresp %b during hresetn", hreadyout, hresp));
+    end
+  end
+
+  function automatic ahb_op_t ahb_op(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
+    ahb_op_t op;
+    op.ours = 1'b1;
+    op.idle = 1'b0;
+    op.write = write;
+    op.addr = addr;
+    op.size = 3'd2;
+    op.wdata = wdata;
+    op.waits = 8'd0;
+    return op;
+  endfunction
+
+  function automatic ahb_op_t ahb_other(input int waits);
+    ahb_op_t op;
+    op.ours = 1'b0;
+    op.idle = 1'b0;
+    op.write = 1'b1;
+    op.addr = REG_SCRATCH;
+    op.size = 3'd2;
+    op.wdata = 32'hDEAD_BEEF;
+    op.waits = 8'(waits);
+    return op;
+  endfunction
+
+  // The engine runs as its own process and callers only hand it a list,
+  // which keeps each call small after Verilator inlines it.
+  bit ahb_start = 1'b0;
+  bit ahb_done = 1'b0;
+
+  task automatic ahb_go();
+    #0.05;
+    ahb_done = 1'b0;
+    ahb_start = 1'b1;
+    while (!ahb_done) begin
+      @(posedge hclk);
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge hclk);
+      if (ahb_start) begin
+        ahb_start = 1'b0;
+        ahb_engine();
+        ahb_done = 1'b1;
+      end
+    end
+  end
+
+  task automatic ahb_engine();
+    int addr_index;
+    int data_index;
+    int other_left;
+    int stall;
+    bit error_first;
+    addr_index = 0;
+    data_index = -1;
+    other_left = 0;
+    stall = 0;
+    error_first = 1'b0;
+    ahb_aborted = 1'b0;
+    ahb_rdata.delete();
+    ahb_resp.delete();
+    forever begin
+      #0.25;
+      if (ahb_release_reset) begin
+        hresetn = 1'b1;
+        ahb_release_reset = 1'b0;
+      end
+
+      // data phase
+      if (data_index >= 0) begin
+        ahb_data_phase_ours = ahb_ops[data_index].ours;
+        ahb_other_ready = ahb_ops[data_index].ours || other_left == 0;
+        if (ahb_ops[data_index].write) begin
+          hwdata = ahb_ops[data_index].wdata;
+        end
+      end else begin
+        ahb_data_phase_ours = 1'b0;
+        ahb_other_ready = 1'b1;
+      end
+
+      // address phase
+      if (addr_index < ahb_ops.size()) begin
+        hsel = ahb_ops[addr_index].ours;
+        haddr = ahb_ops[addr_index].addr;
+        htrans = ahb_ops[addr_index].idle ? 2'b00 : 2'b10;
+        hwrite = ahb_ops[addr_index].write;
+        hsize = ahb_ops[addr_index].size;
+      end else begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+        haddr = '0;
+        hsize = 3'd2;
+      end
+      if (addr_index >= ahb_ops.size() && data_index < 0) begin
+        break;
+      end
+
+      @(negedge hclk);
+      if (!hresetn) begin
+        ahb_aborted = 1'b1;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        ahb_data_phase_ours = 1'b0;
+        ahb_other_ready = 1'b1;
+        break;
+      end
+      if (hready === 1'b1) begin
+        if (data_index >= 0) begin
+          if (ahb_ops[data_index].ours) begin
+            if (hresp === 1'b1 && !error_first) begin
+              fail("AHB ERROR response without its first wait cycle");
+            end
+            if (hresp !== 1'b1 && error_first) begin
+              fail("AHB ERROR response not completed in its second cycle");
+            end
+            if (stall > 16) begin
+              fail($sformatf("AHB access to %h waited %0d cycles", ahb_ops[data_index].addr, stall));
+            end
+            ahb_rdata.push_back(hrdata);
+            ahb_resp.push_back(hresp === 1'b1);
+          end else begin
+            ahb_rdata.push_back('0);
+            ahb_resp.push_back(1'b0);
+          end
+        end
+        if (stall > ahb_longest_wait) begin
+          ahb_longest_wait = stall;
+        end
+        error_first = 1'b0;
+        stall = 0;
+        if (addr_index < ahb_ops.size()) begin
+          data_index = addr_index;
+          addr_index++;
+          other_left = ahb_ops[data_index].ours ? 0 : int'(ahb_ops[data_index].waits);
+        end else begin
+          data_index = -1;
+        end
+      end else if (hready === 1'b0) begin
+        if (ahb_ops[data_index].ours) begin
+          if (ahb_ops[data_index].idle) begin
+            fail("wait state on an IDLE transfer");
+          end
+          if (hresp === 1'b1 && error_first) begin
+            fail("AHB ERROR response held for more than one wait cycle");
+          end
+          error_first = hresp === 1'b1;
+          stall++;
+          if (stall > 100) begin
+            fail($sformatf("AHB bus stalled: hreadyout low for %0d cycles at address %h", stall,
+                           ahb_ops[data_index].addr));
+            ahb_aborted = 1'b1;
+            hsel = 1'b0;
+            htrans = 2'b00;
+            ahb_data_phase_ours = 1'b0;
+            break;
+          end
+        end else begin
+          other_left--;
+        end
+      end else begin
+        fail("hready unknown");
+      end
+      @(posedge hclk);
+    end
+  endtask
+
+  task automatic ahb_go_one(input ahb_op_t op);
+    ahb_ops.delete();
+    ahb_ops.push_back(op);
+    ahb_go();
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data, output logic error);
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b0, addr, '0));
+    ahb_go();
+    data = ahb_rdata.size() > 0 ? ahb_rdata[0] : 32'hXXXX_XXXX;
+    error = ahb_resp.size() > 0 ? ahb_resp[0] : 1'bx;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data, output logic error);
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b1, addr, data));
+    ahb_go();
+    error = ahb_resp.size() > 0 ? ahb_resp[0] : 1'bx;
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] addr, input logic [31:0] expected);
+    logic [31:0] data;
+    logic error;
+    ahb_read(addr, data, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("AHB read of %h ended with ERROR (or never ended)", addr));
+    end else if (data !== expected) begin
+      fail($sformatf("AHB read of %h gave %h, expected %h", addr, data, expected));
+    end
+  endtask
+
+  task automatic ahb_set(input logic [11:0] addr, input logic [31:0] data);
+    logic error;
+    ahb_write(addr, data, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("AHB write of %h ended with ERROR (or never ended)", addr));
+    end
+  endtask
+
+  task automatic ahb_expect_error_response(input logic [11:0] addr);
+    logic [31:0] data;
+    logic error;
+    ahb_read(addr, data, error);
+    if (error !== 1'b1) begin
+      fail($sformatf("AHB read of %h during core reset ended OKAY with %h", addr, data));
+    end
+  endtask
+
+  task automatic wait_core_ready(input int limit);
+    logic [31:0] data;
+    logic error;
+    for (int i = 0; i < limit; i++) begin
+      ahb_read(REG_FSTATUS, data, error);
+      if (error === 1'b0 && data === 32'h0) begin
+        return;
+      end
+    end
+    fail("FSTATUS still shows the core in reset");
+  endtask
+
+  task automatic wait_core_reset(input int limit);
+    logic [31:0] data;
+    logic error;
+    for (int i = 0; i < limit; i++) begin
+      ahb_read(REG_FSTATUS, data, error);
+      if (error === 1'b0 && data === 32'h1) begin
+        return;
+      end
+    end
+    fail("FSTATUS never showed the core reset");
+  endtask
+
+  task automatic expected_status(output logic [31:0] status);
+    int valid;
+    valid = 0;
+    for (int id = 0; id < IDS; id++) begin
+      if (prim_used[id] && prim_written[id]) begin
+        valid++;
+      end
+    end
+    status = {24'h0, 1'(valid == 0), 7'(valid)};
+  endtask
+
+  // program helpers
+  task automatic wait_written(input int id, input int limit);
+    int start;
+    start = cycle;
+    while (!prim_written[id]) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("packet of primitive %0d not accepted after %0d cycles", id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_setup_idle(input int limit);
+    int start;
+    start = cycle;
+    while (setup_queue.size() > 0) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("setup port still busy after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quads_sent(input int limit);
+    int start;
+    start = cycle;
+    while (quad_queue.size() > 0) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("quad port still busy after %0d cycles (%0d queued)", limit, quad_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_free_id(input logic [3:0] banks, input int limit, output int id);
+    int start;
+    start = cycle;
+    id = pick_free_id(banks);
+    while (id < 0) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("no primitive ID released for %0d cycles", limit));
+        return;
+      end
+      id = pick_free_id(banks);
+    end
+  endtask
+
+  function automatic int unreleased();
+    int count;
+    count = 0;
+    for (int id = 0; id < IDS; id++) begin
+      if (prim_used[id] && prim_closed[id]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic drain(input int limit);
+    int start;
+    start = cycle;
+    traffic_prims_left = 0;
+    rf_hold = '0;
+    while (setup_queue.size() > 0 || quad_queue.size() > 0 || quad_presented || setup_presented
+           || covered_outstanding > 0 || unreleased() > 0) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("not drained after %0d cycles: %0d setup beats and %0d quads queued, %0d quads and %0d releases outstanding",
+                       limit, setup_queue.size(), quad_queue.size(), covered_outstanding, unreleased()));
+        return;
+      end
+    end
+    wait_cycles(20);
+    free_empty_quads(arrival_count + 1);
+  endtask
+
+  task automatic final_checks();
+    logic [31:0] status;
+    drain(20000);
+    expected_status(status);
+    ahb_expect(REG_STATUS, status);
+    ahb_expect(REG_ERROR, {18'h0, error_expect[0] ? error_id_expect : 6'h0, 5'h0, error_expect});
+    ahb_expect(REG_FSTATUS, 32'h0);
+    $display("quads %0d, beats %0d (rf0 %0d, rf1 %0d, rf2 %0d, rf3 %0d), primitives %0d, releases %0d, cycles %0d",
+             quads_accepted, beats_total, beats_port[0], beats_port[1], beats_port[2], beats_port[3], prims_created,
+             releases, cycle);
+  endtask
+
+  // power-on
+  task automatic power_on();
+    rst_n_request = 1'b0;
+    repeat (6) @(posedge hclk);
+    #0.25;
+    hresetn = 1'b1;
+    ahb_monitor_on = 1'b1;
+    repeat (6) @(posedge hclk);
+    ahb_expect(REG_FSTATUS, 32'h1);
+    ahb_expect_error_response(REG_STATUS);
+    ahb_expect(REG_ID, ID_VALUE);
+    tick();
+    rst_n_request = 1'b1;
+    for (int i = 0; i < 40 && (ready_delay_quad < 0 || ready_delay_setup < 0); i++) begin
+      tick();
+    end
+    if (ready_delay_quad < 0 || ready_delay_setup < 0) begin
+      fail("quad_ready or setup_ready never rose after power-on reset");
+      finish_run();
+    end
+    ready_delay = ready_delay_quad < ready_delay_setup ? ready_delay_quad : ready_delay_setup;
+    ready_delay_max = ready_delay_quad > ready_delay_setup ? ready_delay_quad : ready_delay_setup;
+    if (ready_delay < 3) begin
+      fail($sformatf("a port was ready %0d cycles after rst_n rose, before the reset synchronizer could pass it",
+                     ready_delay));
+    end
+    $display("reset: quad_ready after %0d cycles, setup_ready after %0d cycles", ready_delay_quad, ready_delay_setup);
+    power_on_done = 1'b1;
+    wait_core_ready(40);
+  endtask
+
+  // core reset in mid-traffic, with new traffic from the cycle rst_n rises
+  task automatic core_reset(input int length, input bit reuse_old_ids);
+    int start;
+    int policy [4];
+    rst_n_request = 1'b0;
+    tick();
+    start = cycle;
+    while (clear_pending) begin
+      tick();
+      if (cycle - start > 100) begin
+        fail("scoreboard never cleared after the core reset");
+        return;
+      end
+    end
+    while (cycle - start < length) begin
+      tick();
+    end
+    if (reuse_old_ids) begin
+      // IDs that were valid before the reset come first, with quads ahead of their packets
+      for (int i = 0; i < ids_at_reset.size() && i < 6; i++) begin
+        int id;
+        prim_t p;
+        id = ids_at_reset[i];
+        p = random_prim(1 + draw(4), 0);
+        queue_packet(id, p, 1'b0);
+        for (int n = 0; n < 3; n++) begin
+          quad_t q;
+          q = random_quad(id, 1'(n == 2), 1'b1);
+          q.after_packet = 1'b0;
+          queue_quad(q);
+        end
+      end
+    end
+    for (int port = 0; port < 4; port++) begin
+      policy[port] = rf_policy[port];
+      rf_policy[port] = 0;
+    end
+    first_quad_cycle = -1;
+    first_setup_cycle = -1;
+    rst_n_request = 1'b1;
+    wait_cycles(ready_delay_max + 3);
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = policy[port];
+    end
+
+    // valid from the cycle rst_n rose, so each port takes its first transfer as soon as it is ready
+    if (reuse_old_ids) begin
+      if (first_quad_cycle != rise_cycle + ready_delay_quad || first_setup_cycle != rise_cycle + ready_delay_setup) begin
+        fail($sformatf("after the core reset the first quad was taken %0d cycles and the first setup beat %0d cycles after rst_n rose, expected %0d and %0d",
+                       first_quad_cycle - rise_cycle, first_setup_cycle - rise_cycle, ready_delay_quad, ready_delay_setup));
+      end
+    end
+  endtask
+
+  // runs
+  task automatic traffic_random();
+    traffic_attrs_min = 1;
+    traffic_attrs_max = 4;
+    traffic_quads_min = 1;
+    traffic_quads_max = 8;
+    traffic_special_percent = 12;
+    traffic_empty_percent = 10;
+    traffic_reserved_percent = 3;
+    traffic_mismatch_percent = 3;
+    traffic_early_percent = 50;
+    traffic_spare_percent = 50;
+    traffic_lookahead = 6;
+    setup_gap_percent = 20;
+    quad_gap_percent = 20;
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 1;
+      rf_stall_percent[port] = 10;
+    end
+  endtask
+
+  task automatic run_workload();
+    real throughput;
+    real start_ns;
+    real end_ns;
+    traffic_attrs_min = 1;
+    traffic_attrs_max = 1;
+    traffic_quads_min = 2;
+    traffic_quads_max = 16;
+    traffic_lookahead = 8;
+    traffic_prims_left = 1000000;
+    traffic_on = 1'b1;
+    while (first_beat_cycle < 0) begin
+      tick();
+    end
+    window_start = cycle + 1000;
+    window_end = window_start + 5000;
+    while (cycle < window_start) begin
+      tick();
+    end
+    start_ns = $realtime;
+    while (cycle < window_end) begin
+      tick();
+    end
+    end_ns = $realtime;
+    traffic_prims_left = 0;
+    throughput = real'(window_beats) / (real'(window_end - window_start) * real'(LANES));
+    $display("FIGURE lane_throughput %.4f", throughput);
+    $display("FIGURE steady_start_ns %.1f", start_ns);
+    $display("FIGURE steady_end_ns %.1f", end_ns);
+    if (throughput < 0.995) begin
+      fail($sformatf("lane throughput %.4f below 0.995 (%0d beats in %0d cycles)", throughput, window_beats,
+                     window_end - window_start));
+    end
+  endtask
+
+  task automatic run_random();
+    traffic_random();
+    traffic_prims_left = 220;
+    traffic_on = 1'b1;
+    while (traffic_prims_left > 0) begin
+      tick();
+    end
+  endtask
+
+  task automatic run_backpressure();
+    traffic_random();
+    traffic_special_percent = 4;
+    traffic_early_percent = 20;
+    setup_gap_percent = 5;
+    quad_gap_percent = 5;
+    rf_policy[0] = 1;
+    rf_stall_percent[0] = 50;
+    rf_policy[1] = 2;
+    rf_stall_length[1] = 60;
+    rf_policy[2] = 1;
+    rf_stall_percent[2] = 25;
+    rf_policy[3] = 2;
+    rf_stall_length[3] = 200;
+    traffic_prims_left = 1000000;
+    traffic_on = 1'b1;
+    wait_cycles(3000);
+
+    // one port held until its cluster is full, the others keep going
+    rf_hold = 4'b0001;
+    wait_cycles(4000);
+    rf_hold = 4'b0000;
+    wait_cycles(1000);
+
+    // every port held
+    rf_hold = 4'b1111;
+    wait_cycles(1500);
+    rf_hold = 4'b0000;
+    wait_cycles(1500);
+    traffic_prims_left = 0;
+  endtask
+
+  task automatic symmetric_batch(input int prims [4], input int per_cluster);
+    // rf ports are held while the batch queues up, then let go in one cycle
+    rf_hold = 4'b1111;
+    for (int n = 0; n < per_cluster; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        quad_t q;
+        q = random_quad(prims[k], 1'(n == per_cluster - 1 && (k == 3 || prims[k] != prims[3])), 1'b1);
+        q.location = 2'd0;
+        q.count = prim_data[prims[k]].count;
+        q.after_packet = 1'b1;
+        queue_quad(q);
+      end
+    end
+    wait_quads_sent(4000);
+    wait_cycles(1500);
+    rf_hold = 4'b0000;
+  endtask
+
+  task automatic show_counters(input string phase);
+    logic [31:0] merges;
+    logic [31:0] refusals;
+    logic error;
+    ahb_read(REG_MERGE_COUNT, merges, error);
+    if (error !== 1'b0) begin
+      fail("MERGE_COUNT read failed");
+    end
+    ahb_read(REG_REFUSE_COUNT, refusals, error);
+    if (error !== 1'b0) begin
+      fail("REFUSE_COUNT read failed");
+    end
+    $display("conflicts, %s: MERGE_COUNT %0d, REFUSE_COUNT %0d", phase, merges, refusals);
+  endtask
+
+  task automatic run_conflicts();
+    int prims [4];
+    ahb_set(REG_CTRL, 32'h1);
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 0;
+    end
+    traffic_on = 1'b1;
+
+    // four clusters on one primitive and attribute
+    queue_packet(0, random_prim(4, 0), 1'b0);
+    wait_written(0, 200);
+    for (int k = 0; k < 4; k++) begin
+      prims[k] = 0;
+    end
+    symmetric_batch(prims, 20);
+    drain(4000);
+    show_counters("one primitive on four clusters");
+
+    // four last quads in four banks, so four final requests meet in one cycle
+    for (int k = 0; k < 4; k++) begin
+      prims[k] = 4 + k;
+      queue_packet(prims[k], random_prim(4, 0), 1'b0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_written(prims[k], 200);
+    end
+    symmetric_batch(prims, 20);
+    drain(4000);
+    $display("conflicts: primitives 4 to 7 released in cycles %0d %0d %0d %0d", prim_release_cycle[4],
+             prim_release_cycle[5], prim_release_cycle[6], prim_release_cycle[7]);
+    show_counters("four banks");
+
+    // four primitives of one bank, requested together
+    for (int k = 0; k < 4; k++) begin
+      prims[k] = 8 + 4 * k;
+      queue_packet(prims[k], random_prim(4, 0), 1'b0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_written(prims[k], 200);
+    end
+    symmetric_batch(prims, 20);
+    drain(4000);
+    show_counters("one bank");
+
+    // many primitives in one bank, with setup writes to it
+    traffic_random();
+    traffic_special_percent = 0;
+    traffic_empty_percent = 0;
+    traffic_reserved_percent = 0;
+    traffic_mismatch_percent = 0;
+    traffic_attrs_min = 3;
+    traffic_attrs_max = 4;
+    traffic_quads_min = 4;
+    traffic_quads_max = 16;
+    traffic_lookahead = 10;
+    traffic_bank_mask = 4'b0001;
+    setup_gap_percent = 0;
+    quad_gap_percent = 0;
+    traffic_prims_left = 40;
+    while (traffic_prims_left > 0) begin
+      tick();
+    end
+    drain(20000);
+
+    // two banks shared by long primitives
+    traffic_bank_mask = 4'b0110;
+    traffic_attrs_min = 4;
+    traffic_quads_min = 12;
+    traffic_prims_left = 12;
+    while (traffic_prims_left > 0) begin
+      tick();
+    end
+    drain(20000);
+
+    ahb_set(REG_CTRL, 32'h0);
+    wait_cycles(20);
+    show_counters("all");
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    logic error;
+    traffic_random();
+    traffic_prims_left = 1000000;
+    traffic_on = 1'b1;
+    wait_cycles(2500);
+
+    // long reset with the fabric side busy
+    fork
+      core_reset(150, 1'b1);
+      begin
+        wait_core_reset(30);
+        ahb_expect_error_response(REG_STATUS);
+        ahb_expect(REG_ID, ID_VALUE);
+        ahb_set(REG_SCRATCH, 32'h1357_9BDF);
+        ahb_expect(REG_SCRATCH, 32'h1357_9BDF);
+        ahb_expect_error_response(REG_ERROR);
+      end
+    join
+    wait_core_ready(60);
+    ahb_read(REG_ERROR, data, error);
+    if (error !== 1'b0 || (data & ~{29'h0, error_expect}) !== 32'h0) begin
+      fail($sformatf("ERROR reads %h after the core reset, with only bits %b caused since", data, error_expect));
+    end
+    wait_cycles(2500);
+
+    // short reset while the register-file ports stall
+    for (int port = 0; port < 4; port++) begin
+      rf_stall_percent[port] = 60;
+    end
+    wait_cycles(300);
+    core_reset(12, 1'b1);
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 0;
+    end
+    wait_cycles(2000);
+    traffic_prims_left = 0;
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic error;
+    traffic_random();
+    traffic_prims_left = 1000000;
+    traffic_on = 1'b1;
+    ahb_set(REG_CTRL, 32'h1);
+    ahb_set(REG_SCRATCH, 32'hA5A5_5A5A);
+    wait_cycles(800);
+
+    // a core read is waiting when hresetn falls
+    fork
+      ahb_go_one(ahb_op(1'b0, REG_STATUS, '0));
+      begin
+        repeat (2) @(posedge hclk);
+        #0.25;
+        hresetn = 1'b0;
+      end
+    join
+    if (!ahb_aborted) begin
+      fail("the STATUS read was over before hresetn fell");
+    end
+    repeat (4) @(posedge hclk);
+
+    // write and read back in the first cycle after hresetn rises
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b1, REG_SCRATCH, 32'h0F1E_2D3C));
+    ahb_ops.push_back(ahb_op(1'b0, REG_SCRATCH, '0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_CTRL, '0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_ID, '0));
+    ahb_release_reset = 1'b1;
+    ahb_go();
+    if (ahb_resp.size() != 4 || ahb_resp[0] !== 1'b0 || ahb_resp[1] !== 1'b0 || ahb_rdata[1] !== 32'h0F1E_2D3C) begin
+      fail("write and read-back of SCRATCH in the first cycle after hresetn failed");
+    end
+    if (ahb_resp.size() == 4 && (ahb_rdata[2] !== 32'h0 || ahb_rdata[3] !== ID_VALUE)) begin
+      fail($sformatf("after hresetn CTRL reads %h and ID %h", ahb_rdata[2], ahb_rdata[3]));
+    end
+    wait_core_ready(20);
+    ahb_read(REG_QUAD_COUNT, count_before, error);
+    if (error !== 1'b0) begin
+      fail("core register read failed after hresetn");
+    end
+    wait_cycles(600);
+    ahb_read(REG_QUAD_COUNT, count_after, error);
+    if (count_after !== count_before) begin
+      fail($sformatf("QUAD_COUNT moved from %0d to %0d after hresetn cleared perf_enable", count_before,
+                     count_after));
+    end
+
+    // hresetn with the bus idle, then during a core write
+    wait_cycles(500);
+    @(posedge hclk);
+    #0.25;
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b0, REG_SCRATCH, '0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_ID, '0));
+    ahb_release_reset = 1'b1;
+    ahb_go();
+    if (ahb_resp.size() != 2 || ahb_rdata[0] !== 32'h0 || ahb_rdata[1] !== ID_VALUE) begin
+      fail("SCRATCH or ID wrong in the first cycle after hresetn");
+    end
+    wait_cycles(500);
+    fork
+      ahb_go_one(ahb_op(1'b1, REG_ERROR, 32'h0));
+      begin
+        repeat (3) @(posedge hclk);
+        #0.25;
+        hresetn = 1'b0;
+      end
+    join
+    repeat (2) @(posedge hclk);
+    #0.25;
+    hresetn = 1'b1;
+    wait_core_ready(20);
+    ahb_read(REG_STATUS, count_after, error);
+    if (error !== 1'b0) begin
+      fail("core register read after an abandoned write failed");
+    end
+    ahb_set(REG_SCRATCH, 32'h7654_3210);
+    ahb_expect(REG_SCRATCH, 32'h7654_3210);
+    wait_cycles(1500);
+    traffic_prims_left = 0;
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0] status;
+    int ids [$];
+    int quads_before;
+    int beats_before;
+    int counted_quads;
+    int counted_beats;
+
+    // reset values
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_CTRL, 32'h0);
+    ahb_expect(REG_FSTATUS, 32'h0);
+    ahb_expect(REG_SCRATCH, 32'h0);
+    ahb_expect(REG_STATUS, STATUS_IDLE);
+    ahb_expect(REG_ERROR, 32'h0);
+    ahb_expect(REG_QUAD_COUNT, 32'h0);
+    ahb_expect(REG_BEAT_COUNT, 32'h0);
+    ahb_expect(REG_REFUSE_COUNT, 32'h0);
+    ahb_expect(REG_MERGE_COUNT, 32'h0);
+
+    // read-only and unmapped words
+    ahb_set(REG_ID, 32'h0);
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_set(REG_FSTATUS, 32'hFFFF_FFFF);
+    ahb_expect(REG_FSTATUS, 32'h0);
+    ahb_set(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_expect(REG_STATUS, STATUS_IDLE);
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] addr;
+      addr = REG_QUAD_COUNT + 12'(4 * i);
+      ahb_set(addr, 32'hFFFF_FFFF);
+      ahb_expect(addr, 32'h0);
+    end
+    ahb_set(REG_ERROR, 32'hFFFF_FFFF);
+    ahb_expect(REG_ERROR, 32'h0);
+    ahb_set(REG_CTRL, 32'hFFFF_FFFE);
+    ahb_expect(REG_CTRL, 32'h0);
+    ahb_set(REG_CTRL, 32'hFFFF_FFFF);
+    ahb_expect(REG_CTRL, 32'h1);
+    ahb_set(REG_CTRL, 32'h0);
+    for (int i = 0; i < 8; i++) begin
+      logic [11:0] addr;
+      case (i)
+        0: addr = 12'h028;
+        1: addr = 12'h02C;
+        2: addr = 12'h040;
+        3: addr = 12'h0FC;
+        4: addr = 12'h40C;
+        5: addr = 12'h80C;
+        6: addr = 12'hC04;
+        default: addr = 12'hFFC;
+      endcase
+      ahb_set(addr, 32'hFFFF_FFFF);
+      ahb_expect(addr, 32'h0);
+    end
+    ahb_expect(REG_SCRATCH, 32'h0);
+    ahb_expect(REG_CTRL, 32'h0);
+
+    // any size is a word access
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b1, 12'h00D, 32'hC3C3_3C3C));
+    ahb_ops[0].size = 3'd0;
+    ahb_ops.push_back(ahb_op(1'b0, 12'h00E, '0));
+    ahb_ops[1].size = 3'd1;
+    ahb_go();
+    if (ahb_rdata.size() != 2 || ahb_rdata[1] !== 32'hC3C3_3C3C) begin
+      fail("byte write and halfword read of SCRATCH are not word accesses");
+    end
+
+    // back-to-back transfers
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b1, REG_SCRATCH, 32'h1111_2222));
+    ahb_ops.push_back(ahb_op(1'b0, REG_SCRATCH, '0));
+    ahb_ops.push_back(ahb_op(1'b1, REG_SCRATCH, 32'h3333_4444));
+    ahb_ops.push_back(ahb_op(1'b0, REG_SCRATCH, '0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_STATUS, '0));
+    ahb_ops.push_back(ahb_op(1'b1, REG_CTRL, 32'h1));
+    ahb_ops.push_back(ahb_op(1'b0, REG_CTRL, '0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_ERROR, '0));
+    ahb_ops.push_back(ahb_op(1'b1, REG_CTRL, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_ID, '0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_CTRL, '0));
+    ahb_ops.push_back(ahb_op(1'b1, REG_SCRATCH, 32'hFFFF_0000));
+    ahb_ops[11].idle = 1'b1;
+    ahb_ops.push_back(ahb_op(1'b0, REG_STATUS, '0));
+    ahb_ops[12].idle = 1'b1;
+    ahb_ops.push_back(ahb_op(1'b0, REG_SCRATCH, '0));
+    ahb_go();
+    if (ahb_rdata.size() != 14 || ahb_rdata[13] !== 32'h3333_4444 || ahb_resp[11] !== 1'b0 || ahb_resp[12] !== 1'b0) begin
+      fail("IDLE transfers were not answered OKAY without effect");
+    end
+    if (ahb_rdata.size() != 14) begin
+      fail("back-to-back transfers did not all complete");
+    end else begin
+      if (ahb_rdata[1] !== 32'h1111_2222 || ahb_rdata[3] !== 32'h3333_4444) begin
+        fail($sformatf("back-to-back SCRATCH reads gave %h and %h", ahb_rdata[1], ahb_rdata[3]));
+      end
+      if (ahb_rdata[4] !== STATUS_IDLE || ahb_rdata[6] !== 32'h1 || ahb_rdata[7] !== 32'h0) begin
+        fail($sformatf("back-to-back STATUS %h CTRL %h ERROR %h", ahb_rdata[4], ahb_rdata[6], ahb_rdata[7]));
+      end
+      if (ahb_rdata[9] !== ID_VALUE || ahb_rdata[10] !== 32'h0) begin
+        fail($sformatf("back-to-back ID %h CTRL %h", ahb_rdata[9], ahb_rdata[10]));
+      end
+      foreach (ahb_resp[i]) begin
+        if (ahb_resp[i] !== 1'b0) begin
+          fail($sformatf("back-to-back transfer %0d ended with ERROR", i));
+        end
+      end
+    end
+
+    // wait states from another slave
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_other(3));
+    ahb_ops.push_back(ahb_op(1'b1, REG_SCRATCH, 32'h5555_AAAA));
+    ahb_ops.push_back(ahb_other(5));
+    ahb_ops.push_back(ahb_op(1'b0, REG_SCRATCH, '0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_STATUS, '0));
+    ahb_ops.push_back(ahb_other(2));
+    ahb_ops.push_back(ahb_op(1'b0, REG_ID, '0));
+    ahb_ops.push_back(ahb_other(4));
+    ahb_ops.push_back(ahb_op(1'b0, REG_ERROR, '0));
+    ahb_ops.push_back(ahb_other(1));
+    ahb_go();
+    if (ahb_rdata.size() != 10) begin
+      fail("transfers with wait states did not all complete");
+    end else if (ahb_rdata[3] !== 32'h5555_AAAA || ahb_rdata[4] !== STATUS_IDLE || ahb_rdata[6] !== ID_VALUE
+                 || ahb_rdata[8] !== 32'h0) begin
+      fail($sformatf("with wait states SCRATCH %h STATUS %h ID %h ERROR %h", ahb_rdata[3], ahb_rdata[4],
+                     ahb_rdata[6], ahb_rdata[8]));
+    end
+    ahb_expect(REG_SCRATCH, 32'h5555_AAAA);
+
+    // primitives valid
+    traffic_on = 1'b1;
+    for (int n = 0; n < 5; n++) begin
+      int id;
+      id = pick_free_id(4'hF);
+      queue_packet(id, random_prim(1 + pick(4), 0), 1'b0);
+      ids.push_back(id);
+    end
+    wait_setup_idle(500);
+    wait_cycles(10);
+    ahb_expect(REG_STATUS, 32'h5);
+    for (int n = 5; n < IDS; n++) begin
+      int id;
+      id = pick_free_id(4'hF);
+      queue_packet(id, random_prim(1 + pick(4), 0), 1'b0);
+      ids.push_back(id);
+    end
+    wait_setup_idle(2000);
+    wait_cycles(10);
+    ahb_expect(REG_STATUS, 32'h40);
+
+    // header for a valid ID, twice, then cleared
+    queue_packet(ids[3], random_prim(2, 10), 1'b1);
+    wait_setup_idle(200);
+    wait_cycles(10);
+    ahb_expect(REG_ERROR, {18'h0, 6'(ids[3]), 8'h01});
+    queue_packet(ids[7], random_prim(4, 10), 1'b1);
+    wait_setup_idle(200);
+    wait_cycles(10);
+    ahb_expect(REG_ERROR, {18'h0, 6'(ids[3]), 8'h01});
+    ahb_set(REG_ERROR, 32'h0000_0006);
+    ahb_expect(REG_ERROR, {18'h0, 6'(ids[3]), 8'h01});
+    ahb_set(REG_ERROR, 32'h0000_0001);
+    error_expect = '0;
+    ahb_expect(REG_ERROR, 32'h0);
+    queue_packet(ids[9], random_prim(1, 0), 1'b1);
+    wait_setup_idle(200);
+    wait_cycles(10);
+    ahb_expect(REG_ERROR, {18'h0, 6'(ids[9]), 8'h01});
+    ahb_set(REG_ERROR, 32'h0000_0001);
+    error_expect = '0;
+    ahb_expect(REG_STATUS, 32'h40);
+
+    // counted traffic, one quad at a time so that no two clusters meet
+    ahb_set(REG_CTRL, 32'h1);
+    wait_cycles(20);
+    quads_before = quads_accepted;
+    beats_before = beats_total;
+    for (int n = 0; n < 24; n++) begin
+      int id;
+      quad_t q;
+      int done_before;
+      id = ids[n];
+      if (n % 6 == 5) begin
+        queue_quad(random_quad(id, 1'b0, 1'b0));
+      end
+      q = random_quad(id, 1'b1, 1'b1);
+      if (n == 4) begin
+        q.location = 2'd3;
+      end
+      if (n == 10) begin
+        q.count = q.count + 2'd1;
+      end
+      if (n == 17) begin
+        q.location = 2'd3;
+        q.count = q.count + 2'd2;
+      end
+      done_before = quads_done;
+      queue_quad(q);
+      while (quads_done == done_before) begin
+        tick();
+      end
+      wait_cycles(5);
+    end
+    wait_cycles(20);
+    ahb_set(REG_CTRL, 32'h0);
+    wait_cycles(20);
+    counted_quads = quads_accepted - quads_before;
+    counted_beats = beats_total - beats_before;
+    ahb_expect(REG_QUAD_COUNT, 32'(counted_quads));
+    ahb_expect(REG_BEAT_COUNT, 32'(counted_beats));
+    ahb_expect(REG_REFUSE_COUNT, 32'h0);
+    ahb_expect(REG_MERGE_COUNT, 32'h0);
+    ahb_expect(REG_ERROR, 32'h0000_0006);
+    ahb_set(REG_ERROR, 32'h0000_0002);
+    ahb_expect(REG_ERROR, 32'h0000_0004);
+    ahb_set(REG_ERROR, 32'h0000_0004);
+    error_expect = '0;
+    ahb_expect(REG_ERROR, 32'h0);
+    expected_status(status);
+    ahb_expect(REG_STATUS, status);
+
+    // traffic with counting off leaves the counters alone
+    quads_before = quads_accepted;
+    for (int n = 24; n < IDS; n++) begin
+      queue_quad(random_quad(ids[n], 1'b0, 1'b1));
+      queue_quad(random_quad(ids[n], 1'b1, 1'(pick(3) != 0)));
+    end
+    drain(10000);
+    ahb_expect(REG_QUAD_COUNT, 32'(counted_quads));
+    ahb_expect(REG_BEAT_COUNT, 32'(counted_beats));
+    ahb_expect(REG_STATUS, STATUS_IDLE);
+
+    // counting on again over free-running traffic
+    ahb_set(REG_CTRL, 32'h1);
+    wait_cycles(20);
+    quads_before = quads_accepted;
+    beats_before = beats_total;
+    traffic_random();
+    traffic_reserved_percent = 0;
+    traffic_mismatch_percent = 0;
+    traffic_prims_left = 30;
+    while (traffic_prims_left > 0) begin
+      tick();
+    end
+    drain(10000);
+    ahb_set(REG_CTRL, 32'h0);
+    wait_cycles(20);
+    ahb_expect(REG_QUAD_COUNT, 32'(counted_quads + quads_accepted - quads_before));
+    ahb_expect(REG_BEAT_COUNT, 32'(counted_beats + beats_total - beats_before));
+    $display("ahb: longest wait %0d hclk cycles", ahb_longest_wait);
+  endtask
+
+  task automatic run_core_reset_ahb();
+    logic [31:0] data;
+    logic error;
+    int error_count;
+
+    // rst_n falls while a core register read waits, at several offsets
+    traffic_on = 1'b1;
+    error_count = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      for (int n = 0; n < 3; n++) begin
+        int id;
+        id = pick_free_id(4'hF);
+        queue_packet(id, random_prim(1 + pick(4), 0), 1'b0);
+      end
+      wait_setup_idle(200);
+      wait_cycles(5);
+      fork
+        ahb_read(REG_STATUS, data, error);
+        begin
+          repeat (offset) @(posedge hclk);
+          rst_n_request = 1'b0;
+        end
+      join
+      if (error === 1'b1) begin
+        error_count++;
+      end else if (error !== 1'b0) begin
+        fail("core register read never ended after rst_n fell");
+      end else if (data !== 32'h3) begin
+        fail($sformatf("STATUS read across rst_n ended OKAY with %h", data));
+      end
+      ahb_expect(REG_ID, ID_VALUE);
+      ahb_set(REG_SCRATCH, 32'(offset));
+      ahb_expect(REG_SCRATCH, 32'(offset));
+      wait_core_reset(40);
+      ahb_expect_error_response(REG_STATUS);
+      tick();
+      rst_n_request = 1'b1;
+      wait_core_ready(40);
+      ahb_expect(REG_STATUS, STATUS_IDLE);
+      ahb_expect(REG_ERROR, 32'h0);
+    end
+    $display("core_reset_ahb: %0d of 6 reads across rst_n ended with ERROR", error_count);
+    if (error_count == 0) begin
+      fail("no read across rst_n was still waiting when the reset reached the fabric side");
+    end
+
+    // one-cycle pulses, alone and during a read
+    error_count = 0;
+    for (int offset = -1; offset < 4; offset++) begin
+      bit seen;
+      for (int n = 0; n < 3; n++) begin
+        int id;
+        id = pick_free_id(4'hF);
+        queue_packet(id, random_prim(1, 0), 1'b0);
+      end
+      wait_setup_idle(200);
+      wait_cycles(5);
+      ahb_expect(REG_STATUS, 32'h3);
+      ahb_ops.delete();
+      if (offset >= 0) begin
+        ahb_ops.push_back(ahb_op(1'b0, REG_STATUS, '0));
+      end
+      for (int n = 0; n < 16; n++) begin
+        ahb_ops.push_back(ahb_op(1'b0, REG_FSTATUS, '0));
+      end
+      fork
+        ahb_go();
+        begin
+          repeat (offset < 0 ? 0 : offset) @(posedge hclk);
+          @(posedge clk);
+          #(period_ns * 0.1);
+          rst_n_request = 1'b0;
+          tick();
+          rst_n_request = 1'b1;
+        end
+      join
+      seen = 1'b0;
+      if (ahb_rdata.size() != ahb_ops.size()) begin
+        fail("transfers around a one-cycle rst_n pulse did not complete");
+      end else begin
+        for (int i = offset >= 0 ? 1 : 0; i < ahb_rdata.size(); i++) begin
+          if (ahb_resp[i] !== 1'b0) begin
+            fail("FSTATUS read ended with ERROR");
+          end
+          if (ahb_rdata[i] === 32'h1) begin
+            seen = 1'b1;
+          end
+        end
+        if (offset >= 0 && ahb_resp[0] === 1'b0 && ahb_rdata[0] !== 32'h3) begin
+          fail($sformatf("STATUS read across a pulse ended OKAY with %h", ahb_rdata[0]));
+        end
+        if (offset >= 0 && ahb_resp[0] === 1'b1) begin
+          error_count++;
+        end
+      end
+      if (!seen) begin
+        fail("a one-cycle rst_n pulse never showed in FSTATUS");
+      end
+      wait_core_ready(40);
+      ahb_expect(REG_STATUS, STATUS_IDLE);
+      ahb_expect(REG_ID, ID_VALUE);
+    end
+    $display("core_reset_ahb: %0d of 4 reads across a one-cycle pulse ended with ERROR", error_count);
+    if (error_count == 0) begin
+      fail("no read across a one-cycle pulse was still waiting when the reset reached the fabric side");
+    end
+  endtask
+
+  task automatic push_prim(input int attrs, input int quads, input bit covered);
+    int id;
+    wait_free_id(4'hF, 3000, id);
+    if (id < 0) begin
+      return;
+    end
+    queue_packet(id, random_prim(attrs, 0), 1'b0);
+    for (int n = 0; n < quads; n++) begin
+      queue_quad(random_quad(id, 1'(n == quads - 1), covered));
+    end
+  endtask
+
+  task automatic run_slivers();
+    traffic_on = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 1;
+      rf_stall_percent[port] = 10;
+    end
+    traffic_early_percent = 30;
+    for (int round = 0; round < 3; round++) begin
+      for (int n = 0; n < 70; n++) begin
+        push_prim(1 + pick(4), 1, 1'b0);
+        tick();
+      end
+      for (int n = 0; n < 6; n++) begin
+        int attrs;
+        attrs = 1 + pick(4);
+        push_prim(attrs, 1 + pick(4), 1'b1);
+        tick();
+      end
+    end
+    drain(10000);
+    for (int id = 0; id < IDS; id++) begin
+      if (prim_used[id]) begin
+        fail($sformatf("primitive %0d never came back", id));
+      end
+    end
+  endtask
+
+  task automatic run_reuse();
+    int order [IDS];
+    int late;
+    traffic_on = 1'b1;
+    for (int id = 0; id < IDS; id++) begin
+      queue_packet(id, random_prim(4, 0), 1'b0);
+      order[id] = id;
+    end
+    for (int i = IDS - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = pick(i + 1);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    wait_setup_idle(2000);
+    late = 0;
+    for (int n = 0; n < IDS; n++) begin
+      int id;
+      int start;
+      id = order[n];
+      queue_quad(random_quad(id, 1'b1, 1'b1));
+      start = cycle;
+      while (prim_used[id]) begin
+        tick();
+        if (cycle - start > 3000) begin
+          fail($sformatf("primitive %0d never released", id));
+          return;
+        end
+      end
+
+      // new packet in the cycle after the release, quads ahead of its end
+      queue_packet(id, random_prim(4, 0), 1'b0);
+      for (int k = 0; k < 2; k++) begin
+        quad_t q;
+        q = random_quad(id, 1'(k == 1), 1'b1);
+        q.after_packet = 1'b0;
+        queue_quad(q);
+      end
+      tick();
+      if (setup_header_cycle != prim_release_cycle[id] + 1) begin
+        late++;
+      end
+      wait_written(id, 200);
+    end
+    if (late > 0) begin
+      fail($sformatf("%0d packets did not start in the cycle after their release", late));
+    end
+    $display("reuse: %0d quads accepted before their packet ended", early_quads);
+    if (early_quads < IDS) begin
+      fail($sformatf("only %0d quads were accepted before their packet ended, expected one for each ID", early_quads));
+    end
+  endtask
+
+  // Operands whose exponent field has a single bit set, and sums that cancel
+  // to a few low bits, in both adders and on both lanes. Pixels of quad
+  // column 1 sit at x = 2.5 and 3.5, and pixels of row 0 at y = 0.5 and 1.5.
+  task automatic exponent_cases();
+    prim_t p;
+    int shifts [4];
+    shifts = '{3, 7, 15, 20};
+    for (int smooth = 0; smooth < 2; smooth++) begin
+      p = '0;
+      p.count = 2'd3;
+      p.cq = 32'h3F80_0000;
+      p.modes = smooth == 1 ? 8'h00 : 8'h55;
+      for (int comp = 0; comp < 4; comp++) begin
+        p.a[0][comp] = {1'b0, 8'(1 << comp), 23'h0};
+        p.a[1][comp] = {1'b0, 8'(16 << comp), 23'h0};
+        p.b[2][comp] = {1'b0, 8'(1 << comp), 23'h0};
+        p.b[3][comp] = {1'b0, 8'(16 << comp), 23'h0};
+      end
+      queue_packet(5 + 2 * smooth, p, 1'b0);
+
+      p = '0;
+      p.count = 2'd3;
+      p.cq = 32'h3F80_0000;
+      p.modes = smooth == 1 ? 8'h00 : 8'h55;
+      for (int comp = 0; comp < 4; comp++) begin
+        p.c[0][comp] = {1'b1, 8'(1 << comp), 23'h0};
+        p.c[1][comp] = {1'b0, 8'(16 << comp), 23'h0};
+        p.a[2][comp] = 32'h3F80_0000;
+        p.c[2][comp] = stimulus::exact(1'b1, 5 * (1 << (shifts[comp] - 1)) - 1, shifts[comp]);
+        p.a[3][comp] = 32'h3F80_0000;
+        p.c[3][comp] = stimulus::exact(1'b1, 7 * (1 << (shifts[comp] - 1)) - 1, shifts[comp]);
+      end
+      queue_packet(6 + 2 * smooth, p, 1'b0);
+    end
+
+    p = '0;
+    p.count = 2'd1;
+    p.cq = 32'h3F80_0000;
+    p.modes = 8'h05;
+    for (int comp = 0; comp < 4; comp++) begin
+      p.a[0][comp] = 32'h3F80_0000 | (32'h1 << (23 - shifts[comp]));
+      p.b[0][comp] = 32'hBF80_0000;
+      p.a[1][comp] = 32'hBF80_0000 | (32'h1 << (23 - shifts[comp]));
+      p.b[1][comp] = 32'h3F80_0000;
+      p.c[1][comp] = 32'h3000_0000;
+    end
+    queue_packet(9, p, 1'b0);
+
+    for (int id = 5; id < 10; id++) begin
+      for (int n = 0; n < 8; n++) begin
+        quad_t q;
+        q = random_quad(id, 1'(n == 7), 1'b1);
+        q.x = id == 9 ? 11'd0 : (id == 6 || id == 8 ? 11'd1 : 11'(n % 2));
+        q.y = 11'd0;
+        q.location = 2'd0;
+        queue_quad(q);
+      end
+    end
+    drain(4000);
+  endtask
+
+  task automatic run_modes();
+    prim_t p;
+    int id;
+    traffic_on = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 0;
+    end
+
+    // three modes in one quad, and integer flat values
+    p = random_prim(4, 0);
+    p.modes = {2'd3, 2'd2, 2'd1, 2'd0};
+    p.c[2] = {32'h7F80_0001, 32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_0005};
+    p.a[2] = {32'h7FC0_0000, 32'h7F80_0000, 32'h3F80_0000, 32'hFF80_0000};
+    p.b[2] = {32'h7F80_0000, 32'hFFFF_FFFF, 32'h0000_0001, 32'h7FC0_0000};
+    p.c[3] = {32'h0000_0005, 32'hFFFF_FFFF, 32'h807F_FFFF, 32'hFFC0_0001};
+    queue_packet(0, p, 1'b0);
+
+    p = random_prim(3, 0);
+    p.modes = {2'd0, 2'd1, 2'd0, 2'd2};
+    p.c[0] = {32'hFFFF_FFFF, 32'h0000_0005, 32'hFFFF_FFFF, 32'h0000_0005};
+    queue_packet(1, p, 1'b0);
+
+    p = random_prim(4, 0);
+    p.modes = {2'd3, 2'd0, 2'd2, 2'd1};
+    queue_packet(2, p, 1'b0);
+
+    // centroid over every coverage nibble and every mask
+    for (int mask = 0; mask < 16; mask++) begin
+      for (int group = 0; group < 4; group++) begin
+        quad_t q;
+        q = random_quad(0, 1'b0, 1'b1);
+        q.location = 2'd1;
+        q.mask = 4'(mask);
+        for (int pixel = 0; pixel < 4; pixel++) begin
+          q.coverage[4*pixel +: 4] = 4'(4 * group + pixel);
+        end
+        queue_quad(q);
+      end
+    end
+
+    // every sample, the center, full coverage and the reserved location
+    for (int location = 0; location < 4; location++) begin
+      for (int sample = 0; sample < 4; sample++) begin
+        for (int id_index = 0; id_index < 3; id_index++) begin
+          quad_t q;
+          q = random_quad(id_index, 1'b0, 1'b1);
+          q.location = 2'(location);
+          q.sample = 2'(sample);
+          if (sample == 3) begin
+            q.coverage = 16'hFFFF;
+            q.mask = 4'hF;
+          end
+          queue_quad(q);
+        end
+      end
+    end
+    for (int id_index = 0; id_index < 3; id_index++) begin
+      quad_t q;
+      q = random_quad(id_index, 1'b1, 1'b1);
+      q.location = 2'd1;
+      q.coverage = 16'hF0F0;
+      q.mask = 4'h5;
+      queue_quad(q);
+    end
+    drain(8000);
+
+    // exact zero sums, infinite products and sums that overflow, on every cluster and lane
+    for (int sign = 0; sign < 2; sign++) begin
+      p = '0;
+      p.count = 2'd3;
+      p.modes = {2'd0, 2'd1, 2'd0, 2'd1};
+      p.cq = sign == 0 ? 32'h4000_0000 : 32'hC000_0000;
+      p.a[0] = {32'h7F80_0000, 32'hFF80_0000, 32'h8000_0000, 32'h3F80_0000};
+      p.b[0] = {32'h7F80_0000, 32'h7F80_0000, 32'h8000_0000, 32'hBF80_0000};
+      p.c[0] = {32'hFF80_0000, 32'h3F80_0000, 32'h8000_0000, 32'h8000_0000};
+      p.a[1] = {32'h7F7F_FFFF, 32'h0000_0000, 32'h3F80_0000, 32'h3F80_0000};
+      p.b[1] = {32'hFF7F_FFFF, 32'h8000_0000, 32'h0000_0000, 32'h0000_0000};
+      p.c[1] = {32'h0000_0000, 32'h0000_0000, 32'hBFC0_0000, 32'hBF00_0000};
+      p.a[2] = {32'h3F80_0000, 32'h0080_0000, 32'h7F80_0000, 32'hFF80_0000};
+      p.b[2] = {32'h3F80_0000, 32'h8080_0000, 32'h8000_0000, 32'hFF80_0000};
+      p.c[2] = {32'hBF80_0000, 32'h0000_0000, 32'hFF80_0000, 32'h7F80_0000};
+      p.a[3] = {32'hBF80_0000, 32'h7F80_0000, 32'h8000_0000, 32'hBF80_0000};
+      p.b[3] = {32'hBF80_0000, 32'hFF80_0000, 32'h8000_0000, 32'h3F80_0000};
+      p.c[3] = {32'h3F80_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000};
+      if (sign == 1) begin
+        p.a[1][3:2] = {32'h7F7F_FFFF, 32'h7F00_0000};
+        p.b[1][3:2] = {32'h7F7F_FFFF, 32'h0000_0000};
+        p.c[1][3:2] = {32'h7F7F_FFFF, 32'h7F7F_FFFF};
+      end
+      queue_packet(3 + sign, p, 1'b0);
+      for (int n = 0; n < 12; n++) begin
+        quad_t q;
+        q = random_quad(3 + sign, 1'(n == 11), 1'b1);
+        q.x = 11'(n / 8);
+        q.y = 11'd0;
+        q.location = n % 4 == 3 ? 2'd2 : 2'd0;
+        q.sample = 2'(n / 4);
+        queue_quad(q);
+      end
+    end
+    drain(4000);
+    exponent_cases();
+
+    // the same modes under random stalls
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 1;
+      rf_stall_percent[port] = 30;
+    end
+    for (int n = 0; n < 12; n++) begin
+      wait_free_id(4'hF, 2000, id);
+      p = random_prim(3 + pick(2), 0);
+      p.modes[0] = 2'(n % 3);
+      p.modes[1] = 2'((n + 1) % 3);
+      p.modes[2] = 2'((n + 2) % 3);
+      queue_packet(id, p, 1'b0);
+      for (int k = 0; k < 4; k++) begin
+        queue_quad(random_quad(id, 1'(k == 3), 1'b1));
+      end
+    end
+  endtask
+
+  // program
+  initial begin
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 0;
+      rf_stall_percent[port] = 0;
+      rf_stall_length[port] = 1;
+      rf_burst_left[port] = 0;
+      rf_burst_ready[port] = 1'b1;
+      port_tag[port] = -1;
+      port_last_arrival[port] = 0;
+      port_stalled[port] = 1'b0;
+      port_held[port] = '0;
+      beats_port[port] = 0;
+      cluster_outstanding[port] = 0;
+    end
+    for (int tag = 0; tag < TAGS; tag++) begin
+      tag_busy[tag] = 1'b0;
+      tag_accepted[tag] = 1'b0;
+      tag_port[tag] = -1;
+      tag_expected_port[tag] = -1;
+    end
+    for (int id = 0; id < IDS; id++) begin
+      prim_used[id] = 1'b0;
+      prim_written[id] = 1'b0;
+      prim_closed[id] = 1'b0;
+      prim_release_cycle[id] = -1;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    traffic_state = traffic_state ^ (32'(seed) * 32'h9E37_79B9);
+    program_state = program_state ^ (32'(seed) * 32'h85EB_CA6B);
+    for (int i = 0; i < test_name.len(); i++) begin
+      traffic_state = (traffic_state ^ 32'(test_name[i])) * 32'h0100_0193;
+    end
+    if (traffic_state == 0) begin
+      traffic_state = 1;
+    end
+    $display("run %s, seed %0d, clk period %.3f ns, LANES %0d", test_name, seed, period_ns, LANES);
+
+    power_on();
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 12000;
+        run_workload();
+      end
+      "random": begin
+        watchdog_cycles = 40000;
+        run_random();
+      end
+      "backpressure": begin
+        watchdog_cycles = 40000;
+        run_backpressure();
+      end
+      "conflicts": begin
+        watchdog_cycles = 40000;
+        run_conflicts();
+      end
+      "core_reset": begin
+        watchdog_cycles = 30000;
+        run_core_reset();
+      end
+      "fabric_reset": begin
+        watchdog_cycles = 30000;
+        run_fabric_reset();
+      end
+      "ahb": begin
+        watchdog_cycles = 40000;
+        run_ahb();
+      end
+      "core_reset_ahb": begin
+        watchdog_cycles = 20000;
+        run_core_reset_ahb();
+      end
+      "slivers": begin
+        watchdog_cycles = 40000;
+        run_slivers();
+      end
+      "reuse": begin
+        watchdog_cycles = 40000;
+        run_reuse();
+      end
+      "modes": begin
+        watchdog_cycles = 20000;
+        run_modes();
+      end
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+      end
+    endcase
+    final_checks();
+    finish_run();
+  end
+
+endmodule

@@ -32,3 +32,10 @@ define equivalence
 	  || (tail -30 run.log; exit 1)
 	tail -5 build/$(1)/eqcheck/run.log
 endef
+
+# tools of the flow that the machine must provide
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

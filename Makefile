@@ -6,7 +6,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: all ci-flow
+.PHONY: all ci ci-flow ci-early-viu_cluster ci-early-viu_top
 .SECONDARY:
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -14,6 +14,7 @@ space := $(empty) $(empty)
 all: viu_cluster-views viu_top-final
 
 include tools/tools.mk
+include flow/viu_top/top.mk
 -include tests/*.mk
 
 # synthesis, with the cell count of the first run kept
@@ -22,22 +23,24 @@ build/synth/%/netlist.v: $(RTL) constraints/%.sdc tools/synth.tcl
 	test -f build/synth/$*/first_cell_count.txt || cp build/synth/$*/cell_count.txt build/synth/$*/first_cell_count.txt
 
 # layout stages, each from the database of the one before
-build/%/1_floorplan.odb: build/synth/%/netlist.v flow/%/floorplan.tcl constraints/%.sdc $(FLOW_COMMON)
+LEVEL_SETUP = $$(wildcard flow/$$*/setup.tcl flow/$$*/settings.tcl)
+
+build/%/1_floorplan.odb: build/synth/%/netlist.v flow/%/floorplan.tcl constraints/%.sdc $(FLOW_COMMON) $(LEVEL_SETUP)
 	$(call place_and_route,$*,flow/$*/floorplan.tcl,$<,1_floorplan)
 
-build/%/2_pdn.odb: build/%/1_floorplan.odb flow/%/pdn.tcl
+build/%/2_pdn.odb: build/%/1_floorplan.odb flow/%/pdn.tcl $(LEVEL_SETUP)
 	$(call place_and_route,$*,flow/$*/pdn.tcl,$<,2_pdn)
 
-build/%/3_place.odb: build/%/2_pdn.odb flow/%/place.tcl
+build/%/3_place.odb: build/%/2_pdn.odb flow/%/place.tcl $(LEVEL_SETUP)
 	$(call place_and_route,$*,flow/$*/place.tcl,$<,3_place)
 
-build/%/4_cts.odb: build/%/3_place.odb flow/%/cts.tcl
+build/%/4_cts.odb: build/%/3_place.odb flow/%/cts.tcl $(LEVEL_SETUP)
 	$(call place_and_route,$*,flow/$*/cts.tcl,$<,4_cts)
 
-build/%/5_route.odb: build/%/4_cts.odb flow/%/route.tcl
+build/%/5_route.odb: build/%/4_cts.odb flow/%/route.tcl $(LEVEL_SETUP)
 	$(call place_and_route,$*,flow/$*/route.tcl,$<,5_route)
 
-build/%/6_final.odb: build/%/5_route.odb flow/%/finish.tcl
+build/%/6_final.odb: build/%/5_route.odb flow/%/finish.tcl $(LEVEL_SETUP)
 	$(call place_and_route,$*,flow/$*/finish.tcl,$<,6_final)
 
 build/%/3_place.def build/%/3_place.v: build/%/3_place.odb ;
@@ -82,7 +85,7 @@ build/viu_top/1_floorplan.odb: $(CLUSTER_VIEWS)
 viu_cluster-views: $(CLUSTER_VIEWS) ;
 
 # placed-design checks in each mode, and equivalence of the placed netlist with the RTL
-build/%/checks.ok: build/%/3_place.odb flow/common/checks.tcl constraints/%.sdc
+build/%/checks.ok: build/%/3_place.odb flow/common/checks.tcl constraints/%.sdc $(LEVEL_SETUP)
 	$(call place_and_route,$*,flow/common/checks.tcl,$<,checks_func,SIGNOFF_MODE=func)
 	$(call place_and_route,$*,flow/common/checks.tcl,$<,checks_shift,SIGNOFF_MODE=shift)
 	touch $@
@@ -92,6 +95,39 @@ build/%/equivalence.ok: build/%/3_place.v build/synth/%/netlist.v tools/equiv_%.
 	touch $@
 
 ci-flow: build/viu_cluster/checks.ok build/viu_cluster/equivalence.ok
+
+# constraints of each level held to its limits before routing, the top with the cluster's views
+ci-early-viu_cluster: build/viu_cluster/3_place.def
+	signoff run signoff/viu_cluster.toml --early $< -j $(THREADS) --out build/ci/early/viu_cluster
+
+ci-early-viu_top: build/synth/viu_top/netlist.v $(CLUSTER_VIEWS)
+	signoff run signoff/viu_top.toml --early $< -j $(THREADS) --out build/ci/early/viu_top
+
+# sign-off checks that need only the sources
+CI_CHECKS := lock,design,bench
+
+ci-signoff-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(THREADS) --out build/ci/signoff/$*
+
+# Every step runs even after one has failed, so that a landing shows all its faults.
+CI_STEPS := ci-signoff-viu_top ci-signoff-viu_cluster \
+	model-test arb-test fp-units-test \
+	ci-flow ci-early-viu_cluster ci-early-viu_top \
+	viu_cluster-floorplan-check floorplan-check-test
+
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass  $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step ($$(( $$(date +%s) - start )) s), build/ci/$$step.log:"; \
+	    tail -n 20 build/ci/$$step.log | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-%:
 	rm -rf build/$* build/synth/$*

@@ -29,6 +29,11 @@ sdc = ["constraints/viu_top.sdc"]
 name = "shift"
 sdc = ["constraints/viu_top.sdc"]
 
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

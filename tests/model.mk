@@ -9,6 +9,7 @@ model-test: $(MODEL_BUILD)/fp/Vfp_model_tb
 	$(MODEL_BUILD)/fp/Vfp_model_tb +cases=tests/cases
 
 $(MODEL_BUILD)/fp/Vfp_model_tb: $(REF_PKG) tests/fp_model_tb.sv
+	mkdir -p $(MODEL_BUILD)/fp
 	$(VERILATOR) $(MODEL_VFLAGS) --top-module fp_model_tb --Mdir $(MODEL_BUILD)/fp $^
 
 model-vectors:
@@ -23,4 +24,5 @@ arb-test: $(MODEL_BUILD)/arb/Varb_tb
 	$(MODEL_BUILD)/arb/Varb_tb
 
 $(MODEL_BUILD)/arb/Varb_tb: $(ARB_SOURCES)
+	mkdir -p $(MODEL_BUILD)/arb
 	$(VERILATOR) $(MODEL_VFLAGS) --assert --top-module arb_tb --Mdir $(MODEL_BUILD)/arb $^

@@ -37,7 +37,12 @@ foreach command $queries {
     ::unmatched_COMMAND {*}$args
   }]
 }
-source [file dirname [info script]]/setup.tcl
+set level_setup [file dirname [info script]]/../$::env(LEVEL)/setup.tcl
+if {[file exists $level_setup]} {
+  source $level_setup
+} else {
+  source [file dirname [info script]]/setup.tcl
+}
 foreach command $queries {
   rename $command {}
   rename ::unmatched_$command $command

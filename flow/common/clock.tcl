@@ -1,8 +1,11 @@
-# SRAM clock pins leave the tree builder's macro tree and join the register tree afterwards
-proc detach_macro_clocks {} {
+# Clock pins of the macros whose master matches the pattern leave the tree
+# builder's macro tree and join the register tree afterwards. Hardened blocks stay
+# on the macro tree, which allows for their own insertion delay.
+proc detach_macro_clocks {{pattern fakeram7_*}} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match $pattern [$master getName]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || ![$iterm isClocked] && [[$iterm getMTerm] getName] ne "clk"} continue

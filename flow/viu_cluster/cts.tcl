@@ -1,13 +1,12 @@
 set corners {slow fast}
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/clock.tcl
 source $flow_dir/common/report.tcl
-set_routing_layers -signal M2-M5 -clock M4-M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SRAMs off the tree, buffers of one threshold
-set detached [detach_macro_clocks]
-clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -max_skew 20
+set detached [detach_macro_clocks fakeram7_*]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 attach_macro_clocks $detached
 
 # port budgets now count from the mean arrival at the registers
@@ -16,10 +15,10 @@ estimate_parasitics -placement
 read_constraints
 
 # the request registers launch early, since the loop leaves their port 120 ps
-puts "request registers: [lead_port_registers [get_ports {req_valid req_addr[*] req_final}] clk 25 slow]"
+puts "request registers: [lead_port_registers [get_ports {req_valid req_addr[*] req_final}] clk $request_lead slow]"
 read_constraints
 
-repair_timing -setup -hold -hold_margin 6
+repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 set corners {slow fast}
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/report.tcl
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

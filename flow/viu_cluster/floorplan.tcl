@@ -1,4 +1,4 @@
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/scan.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -32,21 +32,22 @@ set sram_height [expr {double([$sram getHeight]) / $dbu}]
 
 # core size at the starting utilization, with an endcap at each row end and taps
 # staggered on 25 um steps, one every 50 um of the row beside an SRAM
-set utilization 0.53
-set tap_distance 25
-set halo 2.0
-set rf_channel 24.0
 set tap [$db findMaster $tap_master]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
 set tap_cells 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set core_area [expr {($cell_area + $scan_area + $tap_cells * $tap_area) / $utilization + $macro_area}]
   set width [expr {max(sqrt($core_area), 2 * $sram_width + $rf_channel)}]
-  set height [expr {max($core_area / $width, 2 * $sram_height + 2 * $halo)}]
+  set height [expr {max($core_area / $width, 2 * $sram_height + 2 * $sram_halo)}]
   set width [expr {$core_area / $height}]
   set tap_cells [expr {int($height / $row_height) * (2 + ($width - $sram_width) / (2 * $tap_distance))}]
 }
-set width [expr {ceil($width / $site_width) * $site_width}]
+
+# Mirrored copies keep their pins on the parent's M5 tracks, at the same offset as
+# upright ones, only if the die is four sites more than a multiple of eight wide.
+set sites [expr {int(ceil($width / $site_width))}]
+set sites [expr {$sites + (12 - $sites % 8) % 8}]
+set width [expr {$sites * $site_width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 set margin [expr {4 * $row_height}]
 initialize_floorplan -site $site \
@@ -89,7 +90,7 @@ foreach inst $macros {
 # the channel between the west SRAMs is too narrow for logic
 if {$north - $south - $sram_height < 12.0} {
   odb::dbBlockage_create $block [expr {int($margin * $dbu)}] [expr {int(($south + $sram_height) * $dbu)}] \
-    [expr {int(($margin + $sram_width + $halo) * $dbu)}] [expr {int($north * $dbu)}]
+    [expr {int(($margin + $sram_width + $sram_halo) * $dbu)}] [expr {int($north * $dbu)}]
 }
 
 # pins: hub ports near the northeast corner, register file between the output SRAMs
@@ -98,17 +99,23 @@ set hub_pins [get_ports {coef_* dsp_*}]
 set control_pins [get_ports {clk rst_n scan_*}]
 set rf_pins [get_ports {rf_*}]
 set die_right [expr {$width + 2 * $margin}]
-set middle [expr {$die_right / 2}]
+
+# The 483 hub pins need about 46 um at two M5 tracks each, so they take the whole
+# north edge from the control pins to the loop pins.
+set control_end [expr {$margin + $sram_width + 4}]
 set_io_pin_constraint -pin_names $loop_pins -region top:[expr {$die_right - 8}]-[expr {$die_right - 2}]
-set_io_pin_constraint -pin_names $hub_pins -region top:$middle-[expr {$die_right - 8}]
-set_io_pin_constraint -pin_names $control_pins -region top:[expr {$margin + $sram_width}]-$middle
-set_io_pin_constraint -pin_names $rf_pins -region bottom:[expr {$margin + $sram_width + $halo}]-[expr {$right - $sram_width - $halo}]
-place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2 \
+set_io_pin_constraint -pin_names $hub_pins -region top:$control_end-[expr {$die_right - 8}]
+set_io_pin_constraint -pin_names $control_pins -region top:[expr {$margin + $sram_width}]-$control_end
+set_io_pin_constraint -pin_names $rf_pins -region bottom:[expr {$margin + $sram_width + $sram_halo}]-[expr {$right - $sram_width - $sram_halo}]
+
+# Pins of the north and south edges stay on one layer, because tracks of two
+# vertical layers never line up again in a mirrored copy.
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 2 \
   -write_pin_placement $results/reports/pins.tcl
 
 # rows around the macros, taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 puts "scan flops: [scan_swap scan_en]"
 

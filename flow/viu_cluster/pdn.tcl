@@ -1,4 +1,4 @@
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

@@ -1,21 +1,21 @@
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
-set_routing_layers -signal M2-M5 -clock M4-M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # a first placement by wire length orders the scan chains
-global_placement -density 0.62 -skip_io
+global_placement -density $place_density -skip_io
 
-# two clk chains, west half and east half, each through 10 um columns
+# two clk chains, west half and east half, each through columns
 set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} [scan_flops clk]]
 set half [expr {[llength $flops] / 2}]
-set west [scan_safe_end [scan_order [lrange $flops 0 [expr {$half - 1}]] 10]]
-set east [scan_safe_end [scan_order [lrange $flops $half end] 10]]
+set west [scan_safe_end [scan_order [lrange $flops 0 [expr {$half - 1}]] $scan_column]]
+set east [scan_safe_end [scan_order [lrange $flops $half end] $scan_column]]
 puts "scan chain 0: [scan_stitch {scan_in[0]} {scan_out[0]} $west] flops"
 puts "scan chain 1: [scan_stitch {scan_in[1]} {scan_out[1]} $east] flops"
 
 # timing-driven placement of the stitched netlist
-global_placement -density 0.62 -timing_driven
+global_placement -density $place_density -timing_driven
 buffer_ports
 repair_design
 detailed_placement

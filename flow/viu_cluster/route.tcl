@@ -1,13 +1,13 @@
 set ::clock_tree_built 1
 set corners {slow fast}
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/report.tcl
-set_routing_layers -signal M2-M5 -clock M4-M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_route -congestion_report_file $results/reports/congestion.rpt
 estimate_parasitics -global_routing
 read_constraints
-repair_timing -setup -hold -hold_margin 6
+repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -17,7 +17,8 @@ filler_placement $fill_masters
 global_connect
 check_placement
 
-detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 0
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
 
 estimate_parasitics -global_routing
 report_stage 5_route {

@@ -1,0 +1,2 @@
+source [file dirname [info script]]/../common/setup.tcl
+source $flow_dir/viu_cluster/settings.tcl

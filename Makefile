@@ -103,14 +103,17 @@ ci-early-viu_cluster: build/viu_cluster/3_place.def
 ci-early-viu_top: build/synth/viu_top/netlist.v $(CLUSTER_VIEWS)
 	signoff run signoff/viu_top.toml --early $< -j $(THREADS) --out build/ci/early/viu_top
 
-# sign-off checks that need only the sources
-CI_CHECKS := lock,design,bench
+# sign-off checks that need only the sources, both levels side by side
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci-signoff-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(THREADS) --out build/ci/signoff/$*
 
+ci-signoff:
+	$(MAKE) --no-print-directory -j 2 ci-signoff-viu_top ci-signoff-viu_cluster
+
 # Every step runs even after one has failed, so that a landing shows all its faults.
-CI_STEPS := ci-signoff-viu_top ci-signoff-viu_cluster \
+CI_STEPS := ci-signoff \
 	model-test arb-test fp-units-test \
 	ci-flow ci-early-viu_cluster ci-early-viu_top \
 	viu_cluster-floorplan-check floorplan-check-test

@@ -1,0 +1,175 @@
+include tools/own_checks.mk
+
+OWN_BUILD ?= build/own_checks
+OWN_SIM_SECONDS ?= 1800
+OWN_TIMING_SECONDS ?= 1800
+
+.PHONY: own-checks own-checks-test scan-check-test xprop-check-test timing-check-test target-check-test
+
+own-checks: viu_cluster-scan-check viu_top-scan-check rtl-xprop-check viu_top-xprop-check \
+	viu_top-timing-check viu_top-target-check
+
+own-checks-test: scan-check-test xprop-check-test timing-check-test target-check-test
+
+# Items of one or more logs and their total. A log without its summary line,
+# from a crash or a time-out, counts as a failure, and so does a tool that
+# fails after a clean summary (an assertion in the design, say).
+define judge_logs
+passed=0; failed=0; \
+for log in $(1); do \
+  grep -E '^(PASS|FAIL) ' $$log; \
+  summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
+  status=$$(sed -n 's/^exit status //p' $$log | tail -n 1); \
+  if [ -z "$$summary" ]; then \
+    echo "FAIL $$log ends without a summary, exit status $${status:-unknown}"; failed=$$((failed + 1)); \
+  else \
+    set -- $$summary; passed=$$((passed + $$1)); failed=$$((failed + $$3)); \
+    if [ "$$3" -eq 0 ] && [ "$${status:-0}" != 0 ]; then \
+      echo "FAIL $$log: exit status $$status after a clean summary"; failed=$$((failed + 1)); \
+    fi; \
+  fi; \
+done; \
+echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+# final netlists of each level, the cluster's linked into the top
+FINAL_NETLISTS_viu_cluster := build/viu_cluster/6_final.v
+FINAL_NETLISTS_viu_top := build/viu_top/6_final.v build/viu_cluster/6_final.v
+
+# The kit's cell models are RVT alone, and every threshold shares their function,
+# so netlists are simulated as copies with every cell renamed to RVT.
+KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+define rvt_copy
+sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
+endef
+
+# scan shift through every chain of a level's final netlist
+SCAN_DEFINES_viu_top := SCAN_TOP
+
+%-scan-check: $$(FINAL_NETLISTS_$$*) scripts/scan_chains.tcl scripts/read_netlist.tcl tests/scan_shift_tb.sv
+	rm -rf $(OWN_BUILD)/scan/$*
+	mkdir -p $(OWN_BUILD)/scan/$*
+	tclsh scripts/scan_chains.tcl $* $(OWN_BUILD)/scan/$* $(FINAL_NETLISTS_$*) > $(OWN_BUILD)/scan/$*/trace.log 2>&1; \
+	  echo "exit status $$?" >> $(OWN_BUILD)/scan/$*/trace.log
+	@$(call judge_logs,$(OWN_BUILD)/scan/$*/trace.log)
+	$(call rvt_copy,$(FINAL_NETLISTS_$*),$(OWN_BUILD)/scan/$*/netlist.v)
+	printf '%s\n' $(KIT_MODELS) models/fakeram7_64x256.sv $(OWN_BUILD)/scan/$*/netlist.v tests/scan_shift_tb.sv \
+	  > $(OWN_BUILD)/scan/$*/files.f
+	cat $(OWN_BUILD)/scan/$*/chains.f >> $(OWN_BUILD)/scan/$*/files.f
+	$(call simulate_netlist,$(OWN_BUILD)/scan/$*/files.f,scan_shift_tb,$(OWN_BUILD)/scan/$*/shift.log,$(SCAN_DEFINES_$*)); \
+	  echo "exit status $$?" >> $(OWN_BUILD)/scan/$*/shift.log
+	@$(call judge_logs,$(OWN_BUILD)/scan/$*/shift.log)
+
+# One flop of the cluster loses its scan enable, which the trace does not see and
+# the shift must: the first scan flop of the netlist gets SE tied low.
+scan-check-test: build/viu_cluster/6_final.v
+	rm -rf $(OWN_BUILD)/planted/scan
+	mkdir -p $(OWN_BUILD)/planted/scan
+	perl -pe '$$flop = 1 if !$$done && /^\s*SDF/; if ($$flop && s/\.SE\([^()]*\)/.SE(1\x27b0)/) { $$flop = 0; $$done = 1 } END { exit !$$done }' \
+	  $< > $(OWN_BUILD)/planted/scan/viu_cluster.v
+	! $(MAKE) --no-print-directory viu_cluster-scan-check OWN_BUILD=$(OWN_BUILD)/planted/scan \
+	  FINAL_NETLISTS_viu_cluster=$(OWN_BUILD)/planted/scan/viu_cluster.v > $(OWN_BUILD)/planted/scan/check.log 2>&1
+	grep -E '^[0-9]+ passed, 0 failed$$' $(OWN_BUILD)/planted/scan/scan/viu_cluster/trace.log
+	grep -E '^FAIL chain [0-9]+: ' $(OWN_BUILD)/planted/scan/check.log
+	grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(OWN_BUILD)/planted/scan/check.log
+
+# Four-state run of the top from an unknown start: on the RTL, on the RTL with the
+# cluster's final netlist, and on both final netlists.
+XPROP_RTL = $(RTL) models/ICGx1_ASAP7_75t_R.sv models/fakeram7_64x256.sv
+XPROP_NETLISTS_rtl :=
+XPROP_NETLISTS_viu_cluster := $(FINAL_NETLISTS_viu_cluster)
+XPROP_NETLISTS_viu_top := $(FINAL_NETLISTS_viu_top)
+XPROP_FILES_rtl = $(XPROP_RTL)
+XPROP_FILES_viu_cluster = $(KIT_MODELS) $(filter-out rtl/viu_cluster.sv,$(RTL)) models/fakeram7_64x256.sv \
+	$(OWN_BUILD)/xprop/viu_cluster/netlist.v
+XPROP_FILES_viu_top = $(KIT_MODELS) models/fakeram7_64x256.sv $(OWN_BUILD)/xprop/viu_top/netlist.v
+
+%-xprop-check: $$(XPROP_NETLISTS_$$*) $$(XPROP_RTL) tests/xprop_tb.sv
+	rm -rf $(OWN_BUILD)/xprop/$*
+	mkdir -p $(OWN_BUILD)/xprop/$*
+	$(if $(XPROP_NETLISTS_$*),$(call rvt_copy,$(XPROP_NETLISTS_$*),$(OWN_BUILD)/xprop/$*/netlist.v))
+	printf '%s\n' $(XPROP_FILES_$*) tests/xprop_tb.sv > $(OWN_BUILD)/xprop/$*/files.f
+	$(call simulate_$(if $(XPROP_NETLISTS_$*),netlist,rtl),$(OWN_BUILD)/xprop/$*/files.f,xprop_tb,$(OWN_BUILD)/xprop/$*/run.log); \
+	  echo "exit status $$?" >> $(OWN_BUILD)/xprop/$*/run.log
+	@$(call judge_logs,$(OWN_BUILD)/xprop/$*/run.log)
+
+# The top's units lose the last stage of the reset pipeline, so their outputs
+# stay unknown.
+xprop-check-test: rtl/viu_reset_pipe.sv
+	rm -rf $(OWN_BUILD)/planted/xprop
+	mkdir -p $(OWN_BUILD)/planted/xprop
+	perl -pe 's/top_rst_n_q <= cluster_rst_n_q;/top_rst_n_q <= 1\x27b1;/ and $$done = 1; END { exit !$$done }' \
+	  $< > $(OWN_BUILD)/planted/xprop/viu_reset_pipe.sv
+	! $(MAKE) --no-print-directory rtl-xprop-check OWN_BUILD=$(OWN_BUILD)/planted/xprop \
+	  RTL="$(filter-out $<,$(RTL)) $(OWN_BUILD)/planted/xprop/viu_reset_pipe.sv" > $(OWN_BUILD)/planted/xprop/check.log 2>&1
+	grep -E '^FAIL quad_ready: ' $(OWN_BUILD)/planted/xprop/check.log
+	grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(OWN_BUILD)/planted/xprop/check.log
+
+# Flat timing of a level, one session for each mode and corner, with the netlists
+# and parasitics of each level's sign-off run, or of the flow with TIMING_FROM=flow.
+# ASAP7 has one set of extraction rules, so the flow's one SPEF serves both corners.
+TIMING_FROM ?= signoff
+SIGNOFF_OUT_viu_cluster := build/signoff/viu_cluster
+SIGNOFF_OUT_viu_top := build/signoff/viu_top-base
+CORNER_TAG_slow := SS
+CORNER_TAG_fast := FF
+timing_netlist = $(if $(filter flow,$(TIMING_FROM)),build/$(1)/6_final.v,$(SIGNOFF_OUT_$(1))/layout/final.v)
+timing_spef = $(if $(filter flow,$(TIMING_FROM)),build/$(1)/6_final.spef,$(SIGNOFF_OUT_$(1))/parasitics/$(CORNER_TAG_$(2)).spef)
+TIMING_NETLISTS_viu_cluster = $(call timing_netlist,viu_cluster)
+TIMING_NETLISTS_viu_top = $(call timing_netlist,viu_top) $(TIMING_NETLISTS_viu_cluster)
+timing_blocks = $(if $(filter viu_top,$(1)),viu_cluster $(call timing_spef,viu_cluster,$(2)))
+
+# targets of the specification
+SKEW_LIMIT_PS := 100
+LOOP_SKEW_LIMIT_PS := 30
+LOOP_SLACK_PS := 80
+
+define timing_session
+$(call time_session,scripts/flat_timing.tcl,$(OWN_BUILD)/timing/$(1)/$(2)_$(3).log,\
+  TIMING_TOP=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_SDC=constraints/$(1).sdc \
+  TIMING_NETLISTS="$(TIMING_NETLISTS_$(1))" TIMING_SPEF=$(call timing_spef,$(1),$(3)) \
+  TIMING_BLOCKS="$(call timing_blocks,$(1),$(3))" TIMING_SKEW_LIMIT=$(SKEW_LIMIT_PS) \
+  TIMING_LOOP_SKEW_LIMIT=$(LOOP_SKEW_LIMIT_PS) TIMING_LOOP_SLACK=$(LOOP_SLACK_PS)); \
+  echo "exit status $$?" >> $(OWN_BUILD)/timing/$(1)/$(2)_$(3).log
+endef
+
+%-timing-check: scripts/flat_timing.tcl constraints/%.sdc
+	rm -rf $(OWN_BUILD)/timing/$*
+	mkdir -p $(OWN_BUILD)/timing/$*
+	@echo "timing sessions of $* in func and shift, slow and fast, logs in $(OWN_BUILD)/timing/$*"
+	@$(foreach mode,func shift,$(foreach corner,slow fast,$(call timing_session,$*,$(mode),$(corner));))
+	@$(call judge_logs,$(foreach mode,func shift,$(foreach corner,slow fast,$(OWN_BUILD)/timing/$*/$(mode)_$(corner).log)))
+
+# One flop of the cluster is clocked straight from the clock port, ahead of the
+# tree by its whole insertion delay.
+timing-check-test: $(TIMING_NETLISTS_viu_cluster)
+	rm -rf $(OWN_BUILD)/planted/timing
+	mkdir -p $(OWN_BUILD)/planted/timing
+	perl -pe '$$flop = 1 if !$$done && /^\s*SDF/; if ($$flop && s/\.CLK\([^()]*\)/.CLK(clk)/) { $$flop = 0; $$done = 1 } END { exit !$$done }' \
+	  $< > $(OWN_BUILD)/planted/timing/viu_cluster.v
+	! $(MAKE) --no-print-directory viu_cluster-timing-check OWN_BUILD=$(OWN_BUILD)/planted/timing \
+	  TIMING_NETLISTS_viu_cluster=$(OWN_BUILD)/planted/timing/viu_cluster.v > $(OWN_BUILD)/planted/timing/check.log 2>&1
+	grep -E '^FAIL skew clk slow: ' $(OWN_BUILD)/planted/timing/check.log
+	grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(OWN_BUILD)/planted/timing/check.log
+
+# SLVT share of each level's final netlist, and the top's outline from its DEF
+SLVT_LIMIT_PCT := 25
+TARGET_DIE_viu_top := build/viu_top/6_final.def
+
+%-target-check: $$(FINAL_NETLISTS_$$*) $$(TARGET_DIE_$$*) scripts/check_targets.tcl scripts/read_netlist.tcl
+	mkdir -p $(OWN_BUILD)/targets
+	tclsh scripts/check_targets.tcl $* $(FINAL_NETLISTS_$*) -slvt $(SLVT_LIMIT_PCT) $(addprefix -die ,$(TARGET_DIE_$*)) \
+	  > $(OWN_BUILD)/targets/$*.log 2>&1; echo "exit status $$?" >> $(OWN_BUILD)/targets/$*.log
+	@$(call judge_logs,$(OWN_BUILD)/targets/$*.log)
+
+# Every RVT cell of the cluster turned SLVT, and a rectangular die.
+target-check-test: build/viu_cluster/6_final.v tests/cases/die_rectangle.def
+	rm -rf $(OWN_BUILD)/planted/targets
+	mkdir -p $(OWN_BUILD)/planted/targets
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $(OWN_BUILD)/planted/targets/viu_cluster.v
+	! tclsh scripts/check_targets.tcl viu_cluster $(OWN_BUILD)/planted/targets/viu_cluster.v -slvt $(SLVT_LIMIT_PCT) \
+	  -die tests/cases/die_rectangle.def > $(OWN_BUILD)/planted/targets/check.log 2>&1
+	grep -E '^FAIL slvt viu_cluster: ' $(OWN_BUILD)/planted/targets/check.log
+	grep -E '^FAIL die: ' $(OWN_BUILD)/planted/targets/check.log
+	grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(OWN_BUILD)/planted/targets/check.log

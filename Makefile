@@ -134,3 +134,17 @@ ci:
 
 clean-%:
 	rm -rf build/$* build/synth/$*
+
+# every level from a clean checkout to GDS, then the sign-off runs and the project's own checks
+.PHONY: signoff
+signoff: viu_cluster-views viu_top-final
+	signoff run signoff/viu_cluster.toml -j $(THREADS)
+	signoff run signoff/viu_top.toml -j $(THREADS)
+	$(MAKE) --no-print-directory own-checks
+
+# layout picture of a level's final DEF, for the run records
+%-picture: build/%/6_final.def
+	mkdir -p build/$*/pictures
+	LAYOUT_DEF=$< PICTURE=build/$*/pictures/layout.png PICTURE_WIDTH=480 \
+	  BLOCK_LEFS="$(if $(filter viu_top,$*),build/viu_cluster/views/viu_cluster.lef)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture.tcl > build/$*/logs/picture.log 2>&1

@@ -1,0 +1,18 @@
+Runs
+====
+
+One row for each layout run that decided something. Slack figures are at the slow corner
+(SS, 5% OCV, 30 ps setup uncertainty) unless the stage says sign-off, where the setup figure is
+the slow corner's and the hold figure the worst corner's. Overflow is the global router's, and
+DRC the router's markers after detailed routing. Area is the standard-cell area without fill
+and taps.
+
+========================== ======== ============= ========= ========= ======== ======== ===== ===========
+Run                        Commit   Stage reached WNS (ps)  TNS (ps)  Hold(ps) Overflow DRC   Area (um2)
+========================== ======== ============= ========= ========= ======== ======== ===== ===========
+viu_cluster, placed        fc98757  placement     +4.2      0         n/r      n/r      n/r   n/r
+viu_cluster, sign-off 1    56bf53e  sign-off      +10.8     0         +7.9     0        0     3,886.5
+========================== ======== ============= ========= ========= ======== ======== ===== ===========
+
+n/r: not recorded in that run. Records: first_synthesis.rst (cell counts and the lane count),
+viu_cluster_signoff1.rst.

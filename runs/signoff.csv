@@ -1,0 +1,16 @@
+name,figure,value
+viu_cluster,bench_lane_throughput,1
+viu_cluster,bench_steady_end_ns,6160.6
+viu_cluster,bench_steady_start_ns,1160.6
+viu_cluster,cell_area_um2,3886.55
+viu_cluster,core_area_um2,11403
+viu_cluster,die_area_um2,11869
+viu_cluster,excepted_endpoints,0
+viu_cluster,exceptions,1
+viu_cluster,hold_slack_ns,0.007898
+viu_cluster,period_ns,1
+viu_cluster,power_mw,31.7741
+viu_cluster,setup_slack_ns,0.010776
+viu_cluster,synth_cells,21559
+viu_cluster,timed_endpoints,20016
+viu_cluster,wire_length_um,128920

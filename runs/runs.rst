@@ -11,7 +11,7 @@ and taps.
 Run                        Commit   Stage reached WNS (ps)  TNS (ps)  Hold(ps) Overflow DRC   Area (um2)
 ========================== ======== ============= ========= ========= ======== ======== ===== ===========
 viu_cluster, placed        fc98757  placement     +4.2      0         n/r      n/r      n/r   n/r
-viu_cluster, sign-off 1    56bf53e  sign-off      +10.8     0         +7.9     0        0     3,886.5
+viu_cluster, sign-off 1    56bf53e  sign-off      +10.8     0         +7.9     n/r      0     3,886.5
 ========================== ======== ============= ========= ========= ======== ======== ===== ===========
 
 n/r: not recorded in that run. Records: first_synthesis.rst (cell counts and the lane count),

@@ -610,10 +610,23 @@ whole block    120,000 to 130,000 21    L of 88,305 um2
 ============== ================== ===== ===========================
 
 ``LANES`` is 1 or 2, and the value is the one that brings the cluster nearest 25,000 cells
-in trial synthesis. It is planned at 1. The choice changes the throughput to ``4 * LANES``
+in trial synthesis. It was planned at 1. The choice changes the throughput to ``4 * LANES``
 components a cycle, the dispatcher's rate to ``LANES`` pixels a cycle and the cluster
-outline. The measured cell counts and cell areas of both levels, the chosen ``LANES`` and
-the resulting outlines will be recorded in runs/ from the first synthesis.
+outline.
+
+The first synthesis at the slow corner gave the counts below (runs/first_synthesis.rst). At
+``LANES = 1`` the cluster came to 14,500 cells, far short of the planned 25,000, and the
+whole block to about 86,000. At ``LANES = 2`` the cluster is about 21,500 cells and the
+whole block about 125,000, both nearest the plan, so ``LANES`` is 2. The block then delivers
+eight components a cycle, twice the rate that the core clock was set for.
+
+======================== =============== ===============
+Level                    ``LANES = 1``   ``LANES = 2``
+======================== =============== ===============
+cluster, each            14,500          21,559
+top, own logic           27,954          39,195
+whole block              85,954          125,431
+======================== =============== ===============
 
 At most 25% of the cells at each level are SLVT cells.
 

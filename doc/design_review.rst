@@ -31,7 +31,7 @@ not yet shown to be covered.
      - ``test=slivers`` sends more than 64 consecutive primitives that have only an empty
        ``last`` quad, interleaved with covered ones. The bench must not hang, and every ID
        must come back on ``setup_free_*``.
-     - not yet run
+     - passes (5b096b0)
    * - 2
      - The valid and last-seen flags were set and never cleared. An ID released and reused at
        once is still valid, so a quad of the new primitive reads the old header and
@@ -42,7 +42,7 @@ not yet shown to be covered.
      - ``test=reuse`` reuses each ID in the cycle after its release with a 13-beat packet,
        and its quads arrive before the packet ends. Results must match the model and no ID
        may be released twice.
-     - not yet run
+     - passes (5b096b0)
    * - 3
      - ``hresetn`` through a two-flop synchronizer keeps the AHB slave in reset for two cycles
        after the bus leaves reset, so a write in the first cycle completes OKAY and is lost.
@@ -51,7 +51,7 @@ not yet shown to be covered.
        synchronous reset.
      - ``test=fabric_reset`` makes an AHB write and read-back in the first ``hclk`` cycle
        after ``hresetn`` rises, with traffic running on the core side.
-     - not yet run
+     - passes (5b096b0)
    * - 4
      - A core-register read in flight when ``rst_n`` falls never gets its acknowledge, so
        ``hreadyout`` stays low for the whole core reset and blocks all slaves on the bus. A
@@ -63,7 +63,7 @@ not yet shown to be covered.
      - ``test=core_reset_ahb`` asserts ``rst_n`` during a core-register read and gives a
        one-cycle ``rst_n`` pulse. The bus must not stall and the fabric registers must stay
        readable.
-     - not yet run
+     - passes (5b096b0)
    * - 5
      - The loop budget took 30 ps of skew, but one cluster's address decides another's
        grant, so the worst path runs between the two far clusters, whose skew was bounded
@@ -94,7 +94,7 @@ not yet shown to be covered.
      - The header and the 1/w plane share the first beat, so a packet is ``1 + 3N`` beats.
        The throughput workload is stated.
      - ``test=workload``, which prints ``FIGURE lane_throughput``.
-     - not yet run
+     - passes, 1.0000 (5b096b0)
    * - 8
      - The mode travelled with the coefficients, which made the crossbar 386 bits wide
        against the required 384.
@@ -102,7 +102,7 @@ not yet shown to be covered.
      - Modes travel in the dispatch record, taken from the header. Bank words and the
        crossbar carry 384 bits.
      - ``test=modes``, with a quad whose attributes have three different modes.
-     - not yet run
+     - passes (5b096b0)
    * - 9
      - Flat results fell under the flush and NaN rules, so an integer varying 0x00000005 or
        0xFFFFFFFF would come out as 0 or 0x7FC00000.
@@ -110,7 +110,7 @@ not yet shown to be covered.
      - A flat result is the 32 bits of ``c`` unchanged.
      - Vectors of the reference model (tests/cases/interp.txt) and ``test=modes``, with flat
        values 0x00000005 and 0xFFFFFFFF.
-     - not yet run
+     - passes, vectors and bench (5b096b0)
    * - 10
      - Up to four primitives can reach a zero count in one cycle, and a one-entry release
        queue would lose three IDs.
@@ -118,7 +118,7 @@ not yet shown to be covered.
      - A 64-bit pending-release mask sends its lowest set bit each cycle. The counters are 9
        bits and take four decrements and one increment a cycle.
      - ``test=conflicts``, with four final requests to four banks granted in one cycle.
-     - not yet run
+     - passes (5b096b0); the ports cannot show that the four final grants fall in one cycle
    * - 11
      - The precedence of the starvation priority was undefined. It did not say whether a
        cycle blocked by a setup write counts as a refusal, or who wins when a write block
@@ -137,4 +137,4 @@ not yet shown to be covered.
      - minor
      - The estimate is noted, and the northwest quadrant is sized from trial synthesis.
      - Cell counts of the first synthesis of each level, recorded in runs/.
-     - not yet run
+     - recorded in runs/first_synthesis.rst

@@ -5,11 +5,12 @@ patience = 4.0
 
 [vars]
 variant = "base"
+layout = "build/viu_top"
 
 [files]
 synth = "build/synth/viu_top/netlist.v"
-def = "build/viu_top/6_final.def"
-gds = "build/viu_top/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

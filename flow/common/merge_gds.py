@@ -1,11 +1,14 @@
+import os
+
 import pya
 
 # layer map and DEF options from the platform's technology
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split(",")
-options.lefdef_config.macro_layout_files = cells.split(",")
+# the reader takes relative paths from the DEF's folder, so every path is made absolute
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split(",")]
+options.lefdef_config.macro_layout_files = [os.path.abspath(path) for path in cells.split(",")]
 options.lefdef_config.macro_resolution_mode = 2
 
 layout = pya.Layout()

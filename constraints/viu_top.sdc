@@ -44,57 +44,55 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Port budgets count from the mean clock arrival. A shift port gets 4 ns of the 10 ns
+# period whatever its functional budget, and every port may change at the edge for hold.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-set core_inputs [get_ports {rst_n quad_valid quad_data[*] setup_valid setup_data[*] rf*_ready scan_en scan_in[*]}]
-set core_outputs [get_ports {quad_ready setup_ready setup_free_* rf*_valid rf*_data[*] rf*_tag[*] rf*_pixel[*] rf*_attr[*] rf*_last scan_out[*]}]
-set fabric_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set fabric_outputs [get_ports {hreadyout hrdata[*] hresp}]
-
-if {$mode eq "shift"} {
-  set_input_delay {*}$outside -max 4000 $core_inputs
-  set_input_delay {*}$outside -min 0 $core_inputs
-  set_output_delay {*}$outside -max 4000 $core_outputs
-  set_output_delay {*}$outside -min 0 $core_outputs
-  set_input_delay {*}$fabric -max 4000 $fabric_inputs
-  set_input_delay {*}$fabric -min 0 $fabric_inputs
-  set_output_delay {*}$fabric -max 4000 $fabric_outputs
-  set_output_delay {*}$fabric -min 0 $fabric_outputs
-} else {
-  # rasterizer quads
-  set_input_delay {*}$outside -max 450 [get_ports {quad_valid quad_data[*]}]
-  set_input_delay {*}$outside -min 0 [get_ports {quad_valid quad_data[*]}]
-  set_output_delay {*}$outside -max 450 [get_ports quad_ready]
-  set_output_delay {*}$outside -min 0 [get_ports quad_ready]
-
-  # setup writes and releases
-  set_input_delay {*}$outside -max 400 [get_ports {setup_valid setup_data[*]}]
-  set_input_delay {*}$outside -min 0 [get_ports {setup_valid setup_data[*]}]
-  set_output_delay {*}$outside -max 400 [get_ports {setup_ready setup_free_valid setup_free_id[*]}]
-  set_output_delay {*}$outside -min 0 [get_ports {setup_ready setup_free_valid setup_free_id[*]}]
-
-  # register file ports
-  set_input_delay {*}$outside -max 500 [get_ports rf*_ready]
-  set_input_delay {*}$outside -min 0 [get_ports rf*_ready]
-  set_output_delay {*}$outside -max 500 [get_ports {rf*_valid rf*_data[*] rf*_tag[*] rf*_pixel[*] rf*_attr[*] rf*_last}]
-  set_output_delay {*}$outside -min 0 [get_ports {rf*_valid rf*_data[*] rf*_tag[*] rf*_pixel[*] rf*_attr[*] rf*_last}]
-
-  # reset and scan
-  set_input_delay {*}$outside -max 500 [get_ports {rst_n scan_en scan_in[*]}]
-  set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
-  set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
-  set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-
-  # AHB-Lite
-  set_input_delay {*}$fabric -max 1100 $fabric_inputs
-  set_input_delay {*}$fabric -min 0 $fabric_inputs
-  set_output_delay {*}$fabric -max 1100 $fabric_outputs
-  set_output_delay {*}$fabric -min 0 $fabric_outputs
+proc budget {reference delay inputs outputs} {
+  if {$::mode eq "shift"} {
+    set delay 4000
+  }
+  if {[llength $inputs]} {
+    set_input_delay {*}$reference -max $delay $inputs
+    set_input_delay {*}$reference -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$reference -max $delay $outputs
+    set_output_delay {*}$reference -min 0 $outputs
+  }
 }
 
-# rst_n is asynchronous at the pin and enters through a two-flop synchronizer. Bound its
-# path to one core period and drop the hold check, which the synchronizer does not need.
+# clk: rasterizer quads
+budget $core 450 [get_ports {quad_valid quad_data[*]}] [get_ports quad_ready]
+
+# clk: setup writes and releases
+budget $core 400 [get_ports {setup_valid setup_data[*]}] [get_ports {setup_ready setup_free_valid setup_free_id[*]}]
+
+# clk: register files
+budget $core 500 [get_ports rf*_ready] \
+  [get_ports {rf*_valid rf*_data[*] rf*_tag[*] rf*_pixel[*] rf*_attr[*] rf*_last}]
+
+# clk: scan chains 0 to 10 and the scan enable
+set core_chains {0 1 2 3 4 5 6 7 8 9 10}
+budget $core 500 [get_ports [concat scan_en [lmap chain $core_chains {string cat scan_in\[ $chain \]}]]] \
+  [get_ports [lmap chain $core_chains {string cat scan_out\[ $chain \]}]]
+
+# hclk: AHB-Lite
+budget $fabric 1100 [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}] \
+  [get_ports {hreadyout hrdata[*] hresp}]
+
+# hclk: scan chain 11, which holds the AHB slave's flops
+budget $fabric 500 [get_ports {scan_in[11]}] [get_ports {scan_out[11]}]
+
+
+# rst_n is asynchronous at the pin and enters through a two-flop synchronizer. Its
+# delay counts from the clock edge at the pin, since the bound below ignores clock
+# latency, and stays at 500 ps in shift, so that it keeps 500 ps on chip in both modes.
+set_input_delay -clock clk -max 500 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+
+# the synchronizer needs no hold check, and one core period bounds the asynchronous reset
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -63,6 +63,7 @@ if {$overflow > 0} {
 puts [format "band: %.2f to %.2f um, %d overflow marks in the band, %d in the die, total overflow %d" \
   [expr {double($band_bottom) / $dbu}] [expr {double($band_top) / $dbu}] $inside $total $overflow]
 
+# the map of all layers; over the clusters and in the notch it shows their blockages as full
 proc congestion_picture {file} {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -73,4 +74,5 @@ proc congestion_picture {file} {
   gui::set_heatmap Routing ShowLegend 1
   save_image -width 1400 $file
 }
-gui::show "congestion_picture $results/congestion.png" false
+file mkdir $results/pictures
+gui::show "congestion_picture $results/pictures/congestion.png" false

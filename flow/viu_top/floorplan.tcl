@@ -33,20 +33,22 @@ set sram [[lindex $bank_srams 0] getMaster]
 set sram_width [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
 
-# outline: the clusters in a row on the south edge with the band above them, the
+# Outline: the clusters in a row on the south edge with the band above them, the
 # notch taking the northeast quarter of the bounding box, and the northwest quadrant
-# tall enough for a stack of three SRAMs that leaves the band its minimum beneath
+# tall enough for a stack of three SRAMs that leaves the band its minimum beneath.
+# A few rows under the clusters hold the buffers of the register-file ports.
 set margin [expr {$edge_rows * $row_height}]
+set cluster_y [expr {$margin + $port_buffer_rows * $row_height}]
 set row_length [expr {4 * $cluster_width + 3 * $cluster_channel}]
 set half_core_width [expr {ceil($row_length / 2 / $site_width) * $site_width}]
 set half_width [expr {$margin + $half_core_width}]
 set width [expr {2 * $half_width}]
 set stack_height [expr {3 * $sram_height + 2 * $sram_gap}]
-set half_height [expr {max($margin + $cluster_height + $band_height,
-  $margin + ($stack_height + $cluster_height + $band_minimum) / 2)}]
+set half_height [expr {max($cluster_y + $cluster_height + $band_height,
+  $margin + ($stack_height + $cluster_y - $margin + $cluster_height + $band_minimum) / 2)}]
 set half_height [expr {2 * $margin + ceil(($half_height - 2 * $margin) / $row_height - 1e-6) * $row_height}]
 set height [expr {2 * $half_height}]
-set band [expr {$half_height - $margin - $cluster_height}]
+set band [expr {$half_height - $cluster_y - $cluster_height}]
 if {$band < $band_minimum || $band > $band_maximum} {
   error [format "band of %.2f um is outside %.0f to %.0f um" $band $band_minimum $band_maximum]
 }
@@ -63,7 +65,7 @@ puts [format "die %.3f x %.3f um, notch %.3f x %.3f um, band %.2f um" $width $he
 set x [expr {$half_width - $row_length / 2}]
 foreach inst $clusters {
   set side [expr {$x + $cluster_width / 2 < $half_width ? "east" : "west"}]
-  place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation [facing $cluster $side req_*]
+  place_macro -macro_name [$inst getName] -location [list $x $cluster_y] -orientation [facing $cluster $side req_*]
   $inst setPlacementStatus FIRM
   set x [expr {$x + $cluster_width + $cluster_channel}]
 }
@@ -97,22 +99,41 @@ foreach left [lrange $placed 0 end-1] right [lrange $placed 1 end] {
   cut_rows [[$left getBBox] xMax] [[$left getBBox] yMin] [[$right getBBox] xMin] [[$right getBBox] yMax]
 }
 
-# hub region under the inner corner of the L, centred on the row so that the loop
-# wires to the two far clusters are alike, and sized for its cells at the
-# starting density
+# Hub region under the inner corner of the L, centred on the row so that the loop
+# wires to the two far clusters are alike, and sized for its cells at the starting
+# density. It holds the crossbar and arbiter registers by name, and the loop logic,
+# which synthesis leaves unnamed, as the cells on paths from the requests to the
+# grants and to the bank port registers.
 set stack_y [expr {$height - $margin - $stack_height}]
-set hub_area 0.0
-set hub_insts {}
+set hub_names {}
 foreach inst [$block getInsts] {
   foreach module $hub_modules {
     if {[string match $module.* [$inst getName]]} {
-      lappend hub_insts $inst
-      set master [$inst getMaster]
-      set hub_area [expr {$hub_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      dict set hub_names [$inst getName] 1
     }
   }
 }
-set hub_bottom [expr {$margin + ceil(($cluster_height + $hub_clearance) / $row_height) * $row_height}]
+set requests [get_pins {u_cluster*/req_valid u_cluster*/req_addr[*]}]
+set loop_ends [get_pins {u_cluster*/req_grant u_bank*.port_*/D}]
+foreach cell [get_fanout -from $requests -only_cells] {
+  dict set downstream [get_full_name $cell] 1
+}
+foreach cell [concat [get_fanin -to $loop_ends -only_cells] [get_cells {u_bank*.port_*}]] {
+  set name [get_full_name $cell]
+  if {[dict exists $downstream $name] || [string match u_bank*.port_* $name]} {
+    dict set hub_names $name 1
+  }
+}
+set hub_area 0.0
+set hub_insts {}
+foreach name [dict keys $hub_names] {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] isBlock]} continue
+  lappend hub_insts $inst
+  set master [$inst getMaster]
+  set hub_area [expr {$hub_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set hub_bottom [expr {$cluster_y + ceil(($cluster_height + $hub_clearance) / $row_height) * $row_height}]
 set hub_top $inner_y
 set hub_width [expr {ceil($hub_area / $hub_start_density / ($hub_top - $hub_bottom) / $site_width / 2) * 2 * $site_width}]
 set hub_x [expr {$half_width - $hub_width / 2}]
@@ -128,10 +149,14 @@ puts [format "hub: %d cells, %.0f um2 in %.2f x %.2f um" [llength $hub_insts] $h
 # SRAMs in stacks of three west of the hub, bank SRAMs with their pin edge east
 # towards it, and the header SRAM on top of the last stack facing west to the
 # dispatcher and the store; the first stack's pins face the strip above the hub
+# place_macro moves a macro up onto the M4 tracks of its pins, which would push the
+# top of a stack past the core, so each place is taken down onto a track first
 set pin_edge [expr {$hub_x - $sram_halo}]
+set track [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]
 set slot 0
 foreach inst [concat $bank_srams $header_srams] {
   set y [expr {$stack_y + ($slot % 3) * ($sram_height + $sram_gap)}]
+  set y [expr {floor($y * $dbu / $track) * $track / $dbu}]
   set side [expr {$inst in $header_srams ? "west" : "east"}]
   place_macro -macro_name [$inst getName] -location [list [expr {$pin_edge - $sram_width}] $y] \
     -orientation [facing $sram $side]
@@ -142,10 +167,12 @@ foreach inst [concat $bank_srams $header_srams] {
   }
 }
 
-# pins: rasterizer, setup, clock and scan on the west edge, register files beneath
-# their clusters, AHB-Lite on the north edge west of the notch
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region left:[expr {2 * $margin}]-[expr {$inner_y - 20}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region left:[expr {$inner_y - 20}]-$inner_y
+# Pins: rasterizer, setup, clock and scan on the west edge, register files beneath
+# their clusters, AHB-Lite on the north edge west of the notch. Clock and scan pins
+# face the band, because cluster 0 leaves no rows for their buffers lower down.
+set cluster_top [expr {$cluster_y + $cluster_height}]
+set_io_pin_constraint -pin_names [get_ports {scan_*}] -region left:[expr {$cluster_top + 1}]-[expr {$inner_y - 6}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region left:[expr {$inner_y - 6}]-$inner_y
 set quad_top [expr {$half_height + 0.4 * ($half_height - $margin)}]
 set_io_pin_constraint -pin_names [get_ports {quad_*}] -region left:$half_height-$quad_top
 set_io_pin_constraint -pin_names [get_ports {setup_*}] -region left:$quad_top-[expr {$height - 2 * $margin}]
@@ -158,8 +185,13 @@ foreach inst $clusters {
 }
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 2
 
-# rows around the macros, taps
-tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $sram_halo -halo_width_y $sram_halo
+# Rows give way to a halo around each SRAM, for its pin access, but not around the
+# clusters, which keep the rows of the port buffers beneath them. Then taps.
+foreach inst [concat $bank_srams $header_srams] {
+  set box [$inst getBBox]
+  set halo [expr {round($sram_halo * $dbu)}]
+  cut_rows [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master -halo_width_x 0 -halo_width_y 0
 
 write_db $results/1_floorplan.odb

@@ -41,15 +41,20 @@ foreach chain {8 9 10} {
 set part [scan_safe_end [scan_order [scan_flops hclk] $scan_column]]
 puts "scan chain 11: [scan_stitch {scan_in[11]} {scan_out[11]} $part] flops"
 
-# timing-driven placement of the stitched netlist
+# every port meets a buffer of its own
+buffer_ports
+
+# timing-driven placement of the stitched netlist, then buffering of the long wires
 global_placement -density $place_density -timing_driven
+estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
+release_loop_margin
 report_stage 3_place
-
 report_loop 3_place
 
 write_db $results/3_place.odb

@@ -4,13 +4,26 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/report.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# global route, then repair on its wires
 global_route -congestion_report_file $results/reports/congestion.rpt
 estimate_parasitics -global_routing
-report_loop 5_global_route
-repair_timing -setup -hold -hold_margin 6
-detailed_placement
+release_loop_margin
+report_stage 5_1_global_route
+report_loop 5_1_global_route
+reserve_loop_margin
+
 global_route -start_incremental
+repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin 6
+detailed_placement
 global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+release_loop_margin
+report_stage 5_2_repaired
+report_loop 5_2_repaired
+reserve_loop_margin
+write_db $results/5_1_global_route.odb
 
 # decaps and fill go in ahead of the router
 filler_placement $fill_masters
@@ -21,6 +34,7 @@ set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 0
 
 estimate_parasitics -global_routing
+release_loop_margin
 report_stage 5_route
 report_loop 5_route
 

@@ -1,5 +1,6 @@
 # outline
 set edge_rows 4
+set port_buffer_rows 4
 set cluster_channel 11.5
 set band_height 38.0
 set band_minimum 35.0
@@ -31,7 +32,12 @@ set scan_column 20
 # clock
 set clock_leaf_sinks 16
 set clock_max_skew 30
+set max_wire_length 100
 
-# routing
+# timing
+set loop_margin 80
+
+# routing, with the setup that extraction took from short paths on the global route
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_setup_margin 15

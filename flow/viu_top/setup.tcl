@@ -8,6 +8,28 @@ if {[info exists ::env(CLUSTER_LIB_FAST)]} {
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/viu_top/settings.tcl
 
+# Flow-only timing. Sign-off holds scan_en by case analysis in both modes, and the
+# flow frees it only so that hold is repaired on the shift paths through SI, so its
+# own paths into SE pins and clock gates are left untimed. The grant pins are timed
+# against a period shortened by the loop margin, which the base revision keeps for
+# the later change to the arbiter; hold repair then also keeps off the loop.
+proc add_flow_constraints {} {
+  if {[info exists ::keep_case_analysis]} return
+  set_false_path -from [get_ports scan_en]
+  reserve_loop_margin
+}
+
+proc reserve_loop_margin {} {
+  set period [get_property [get_clocks clk] period]
+  set_max_delay [expr {$period - $::loop_margin}] -to [get_pins u_cluster*/req_grant]
+}
+
+proc release_loop_margin {} {
+  unset_path_exceptions -to [get_pins u_cluster*/req_grant]
+}
+
+add_flow_constraints
+
 # the platform leaves the mesh layers without resistance, which stops the grid analysis
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -29,6 +51,10 @@ proc insts_of {master_name {pattern *}} {
   lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
+proc requests {cluster} {
+  get_pins [list u_cluster$cluster/req_valid u_cluster$cluster/req_addr\[*\] u_cluster$cluster/req_final]
+}
+
 # request-grant loop from each cluster's request register through the hub to the
 # next-request select of each cluster; the worst pair of two clusters goes to the
 # stage's reports
@@ -36,8 +62,7 @@ proc report_loop {stage} {
   set worst {}
   foreach launch {0 1 2 3} {
     foreach capture {0 1 2 3} {
-      set paths [find_timing_paths -path_delay max -through [get_pins u_cluster$launch/req_*] \
-        -to [get_pins u_cluster$capture/req_grant]]
+      set paths [find_timing_paths -path_delay max -through [requests $launch] -to [get_pins u_cluster$capture/req_grant]]
       if {![llength $paths]} {
         error "no timed path from u_cluster$launch through req_grant of u_cluster$capture"
       }
@@ -50,6 +75,6 @@ proc report_loop {stage} {
   }
   lassign $worst slack launch capture
   puts [format "$stage: loop worst pair u_cluster%d to u_cluster%d, slack %.1f ps" $launch $capture $slack]
-  report_checks -path_delay max -through [get_pins u_cluster$launch/req_*] -to [get_pins u_cluster$capture/req_grant] \
+  report_checks -path_delay max -through [requests $launch] -to [get_pins u_cluster$capture/req_grant] \
     -fields {slew capacitance fanout} -digits 1 > $::results/reports/${stage}_loop.rpt
 }

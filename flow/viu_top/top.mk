@@ -5,12 +5,13 @@ export CLUSTER_LEF CLUSTER_LIB_SLOW CLUSTER_LIB_FAST
 
 TOP_SETUP := flow/viu_top/setup.tcl flow/viu_top/settings.tcl
 
-.PHONY: viu_top-congestion floorplan-check-test
+.PHONY: viu_top-congestion viu_top-picture floorplan-check-test
 
 # the top's stages read the cluster's abstract and timing views
 build/viu_top/1_floorplan.odb: $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW) $(TOP_SETUP)
 build/viu_top/2_pdn.odb build/viu_top/3_place.odb: $(TOP_SETUP)
 build/viu_top/4_cts.odb build/viu_top/5_route.odb build/viu_top/6_final.odb: $(CLUSTER_LIB_FAST) $(TOP_SETUP)
+build/viu_top/4_cts.odb: flow/viu_top/chains.tcl
 
 # floorplan and scan targets of a placed level, with the cluster's abstract at the top
 %-floorplan-check: build/%/3_place.def scripts/check_floorplan.tcl
@@ -26,6 +27,13 @@ viu_top-congestion: build/viu_top/3_place.def flow/viu_top/congestion.tcl
 	  -exit flow/viu_top/congestion.tcl > build/viu_top/logs/congestion.log 2>&1 \
 	  || (tail -20 build/viu_top/logs/congestion.log; exit 1)
 	grep -E '^band:' build/viu_top/logs/congestion.log
+
+# picture of the routed top from its DEF
+viu_top-picture: build/viu_top/6_final.def flow/viu_top/picture.tcl
+	mkdir -p build/viu_top/logs
+	LAYOUT_DEF=$< RESULTS_DIR=build/viu_top QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) \
+	  -exit flow/viu_top/picture.tcl > build/viu_top/logs/picture.log 2>&1 \
+	  || (tail -20 build/viu_top/logs/picture.log; exit 1)
 
 # the floorplan check must fail on a pin that sits on the notch
 floorplan-check-test: tests/cases/floorplan_notch_pin.def scripts/check_floorplan.tcl

@@ -75,7 +75,7 @@ not yet shown to be covered.
        A next-request select mirrored at the hub is the fallback.
      - Placed timing of the loop at the top for the worst pair of clusters, recorded in runs/,
        in both revisions. Later, the project's skew script on the loop registers.
-     - not yet run
+     - run in the base revision, runs/viu_top_route1.rst: worst pair +188.5 ps placed, +139.4 ps routed; flat +172.6 ps and loop-register skew 12.7 ps on an earlier routed top; ECO revision not yet run
    * - 6
      - A band of 20 um under the notch has about 730 east-west tracks on M4 and M6, against
        about 1,160 wires to the two far clusters.
@@ -85,7 +85,7 @@ not yet shown to be covered.
        inner cluster.
      - Global route of the top with its congestion map, overflow zero in the band, recorded in
        runs/.
-     - not yet run
+     - run, runs/viu_top_route1.rst: no overflow in the band in the congestion step, with its map; in the flow an overflow of 157 after the first global route was cleared by the incremental passes
    * - 7
      - The header and the 1/w plane took a beat each, so a one-quad primitive with one
        attribute needed five setup beats for four cycles of lane work, which caps the

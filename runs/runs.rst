@@ -12,7 +12,13 @@ Run                        Commit   Stage reached WNS (ps)  TNS (ps)  Hold(ps) O
 ========================== ======== ============= ========= ========= ======== ======== ===== ===========
 viu_cluster, placed        fc98757  placement     +4.2      0         n/r      n/r      n/r   n/r
 viu_cluster, sign-off 1    56bf53e  sign-off      +10.8     0         +7.9     n/r      0     3,886.5
+viu_top, trial, stand-ins  fc98757  placement     -218      -15,500   +21.8    0        n/r   n/r
+viu_top, route 1, placed   1a28c26  placement     0         0         n/r      n/r      n/r   n/r
+viu_top, route 1           1a28c26  sign-off      -0.4      -0.4      -11.4    157      0     n/r
 ========================== ======== ============= ========= ========= ======== ======== ===== ===========
 
 n/r: not recorded in that run. Records: first_synthesis.rst (cell counts and the lane count),
-viu_cluster_signoff1.rst.
+viu_cluster_signoff1.rst, viu_top_route1.rst. The trial top ran on stand-in
+cluster views made from the cluster's placed database, before its own views existed. Route
+1's WNS is the flow's final figure, its hold the sign-off's worst (shift mode, FF), and its
+overflow the global router's before its incremental passes cleared it.

@@ -9,11 +9,14 @@ arbiter with its 384-bit crossbar and the AHB-Lite registers, and four copies of
 cluster, `viu_cluster`, each with two interpolation lanes. The block holds 21 SRAMs of
 64 x 256 bits.
 
-![viu_cluster after routing](runs/pictures/viu_cluster_signoff1.png)
+![viu_top after routing](runs/pictures/viu_top_route1.png)
 
-The picture shows `viu_cluster` after routing (runs/viu_cluster_signoff1.rst). The block is
-not signed off: the cluster passes its whole sign-off, and the top's routed database has not
-yet had its whole sign-off run.
+The picture shows the routed top, an L of 473.04 x 298.08 um less its northeast quarter,
+with the four clusters along the south edge (runs/viu_top_route1.rst). The block is not
+signed off. The cluster passes its whole sign-off. The top is routed and its whole sign-off
+ran, and fails on a layout fault that cuts one bit of cluster 0's coefficient bus, on supply
+shapes at the clusters' edges, on seven slews and on one shift-mode hold path
+(signoff/pending).
 
 ## Targets and results
 
@@ -22,17 +25,17 @@ database of the commit named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C with 5% OCV | 1.0 ns, 30 ps uncertainty | cluster +10.8 ps | cluster sign-off 1, 56bf53e |
-| Hold at SS and FF | 8 ps uncertainty | cluster +7.9 ps | cluster sign-off 1, 56bf53e |
+| Clock, setup at SS 0.63 V 100 C with 5% OCV | 1.0 ns, 30 ps uncertainty | cluster +10.8 ps; top placed 0 ps, routed -0.4 ps in the flow | cluster sign-off 1, 56bf53e; top route 1, 1a28c26 |
+| Hold at SS and FF | 8 ps uncertainty | cluster +7.9 ps; top -11.4 ps (one shift-mode path at FF) | cluster sign-off 1; top route 1 sign-off |
 | Throughput | `lane_throughput` at least 0.995 | 1.0000 (8 components a cycle) | bench `test=workload`, 5b096b0 |
 | Results bit-exact to the model | every beat | every beat of 12 runs | bench, 5b096b0 |
-| Skew across the hierarchy | at most 100 ps | cluster 53.7 ps | cluster sign-off 1 |
-| Loop registers of the four clusters | at most 30 ps | not yet measured on a signed-off top | |
-| Request-grant loop slack, base revision | at least 80 ps | not yet measured on a signed-off top | |
+| Skew across the hierarchy | at most 100 ps | cluster 53.7 ps; flat 71.7 ps | cluster sign-off 1; `make viu_top-timing-check` on the first routed top (01:08 build, not a committed run) |
+| Loop registers of the four clusters | at most 30 ps | 12.7 ps flat | `make viu_top-timing-check`, same build |
+| Request-grant loop slack, base revision | at least 80 ps | +139.4 ps through the cluster's views (placed +188.5 ps); +172.6 ps flat on the first routed top | top route 1, 1a28c26 |
 | Starting utilization in the cluster | 53% | 52.6% | `make viu_cluster-floorplan-check`, 56bf53e |
-| Channels between clusters | at most 12 um | 11.496 um | own check on the routed top of the first top run |
-| SLVT share | at most 25% of cells | cluster 9.6% | `make viu_cluster-target-check` |
-| Static IR drop | 0.5% in a cluster, 2.0% at the top | cluster 0.18% | cluster sign-off 1 |
+| Channels between clusters | at most 12 um | 11.496 um | `make viu_top-floorplan-check` on the first routed top |
+| SLVT share | at most 25% of cells | cluster 9.6%, top 18.1% | `make viu_cluster-target-check viu_top-target-check` on the first routed top |
+| Static IR drop | 0.5% in a cluster, 2.0% at the top | cluster 0.18%; top not run (its workload fails on the final netlist) | cluster sign-off 1 |
 | Coefficient fetch | at most 6 cycles | 4 cycles by construction | doc/spec.rst |
 | Cells | cluster about 25,000, block about 120,000 | cluster 21,559, top 39,195 at synthesis | runs/first_synthesis.rst |
 
@@ -43,8 +46,10 @@ arithmetic vectors, the RTL at full size, the testbench (12 runs, coverage 100% 
 branches), the cluster's whole sign-off (SIGNOFF PASS), and the project's own checks for scan
 shift, four-state reset, flat timing, skew and targets.
 
-Open items stand in signoff/pending with their figures. The top's whole sign-off, the ECO
-revision and the hand-off views are not done.
+Open items stand in signoff/pending with their figures. Not done: a top that passes its
+whole sign-off, the ECO revision with starvation priority, the hand-off views and the pin
+order for the neighbors. The RTL is not yet frozen. SRAM timing and power rest on a
+typical-only view with a 10% derate and 3 mW for each SRAM, so those figures are estimates.
 
 ## Building and testing
 

@@ -1,20 +1,4 @@
-set passed 0
-set failed 0
-
-proc report {ok text} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $text"
-  } else {
-    incr ::failed
-    puts "FAIL $text"
-  }
-}
-
-proc finish {} {
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed > 0}]
-}
+source [file join [file dirname [info script]] report.tcl]
 
 proc setting {name} {
   if {![info exists ::env($name)]} {

@@ -384,6 +384,17 @@ power and pins. The figures below are planned from estimates of the cell area. T
 outline and the northwest quadrant are sized again from the first synthesis, and the
 measured figures will be recorded in runs/.
 
+The first routed top (runs/viu_top_route1.rst) takes its outline from the cluster's measured
+size. At ``LANES = 2`` and 53% starting utilization the cluster is 109.08 x 108.81 um. The row
+of four clusters with three channels of 11.5 um is 4 x 109.08 + 3 x 11.5 = 470.82 um long,
+and a margin of four rows (1.08 um) at each side gives a width of 473.04 um on the site grid.
+The south half is the cluster row, four rows for the port buffers below it and the band of
+38 um above it, 2.16 + 108.81 + 38 = 148.97 um, which the row grid and the margin make
+149.04 um, so the height is 298.08 um. The bounding box is then 141,004 um2, the notch
+236.52 x 149.04 um (35,251 um2, a quarter), and the L 105,753 um2. The box is larger than the
+plan's 115,000 to 125,000 um2 because two lanes make the cluster 11,869 um2 against the
+planned 9,000 um2.
+
 Cluster
 -------
 

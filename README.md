@@ -15,8 +15,8 @@ The picture shows the routed top, an L of 473.04 x 298.08 um less its northeast 
 with the four clusters along the south edge (runs/viu_top_route1.rst). The block is not
 signed off. The cluster passes its whole sign-off. The top is routed and its whole sign-off
 ran, and fails on a layout fault that cuts one bit of cluster 0's coefficient bus, on supply
-shapes at the clusters' edges, on seven slews and on one shift-mode hold path
-(signoff/pending).
+shapes at the clusters' edges, on seven slews, on one shift-mode hold path and on eight M5
+end-of-line markers at the clusters' south pins (signoff/pending).
 
 ## Targets and results
 
@@ -29,12 +29,12 @@ database of the commit named.
 | Hold at SS and FF | 8 ps uncertainty | cluster +7.9 ps; top -11.4 ps (one shift-mode path at FF) | cluster sign-off 1; top route 1 sign-off |
 | Throughput | `lane_throughput` at least 0.995 | 1.0000 (8 components a cycle) | bench `test=workload`, 5b096b0 |
 | Results bit-exact to the model | every beat | every beat of 12 runs | bench, 5b096b0 |
-| Skew across the hierarchy | at most 100 ps | cluster 53.7 ps; flat 71.7 ps | cluster sign-off 1; `make viu_top-timing-check` on the first routed top (01:08 build, not a committed run) |
+| Skew across the hierarchy | at most 100 ps | cluster 53.7 ps; flat 71.7 ps | cluster sign-off 1; `make viu_top-timing-check` on an earlier routed build of the top (01:08, not a committed run) |
 | Loop registers of the four clusters | at most 30 ps | 12.7 ps flat | `make viu_top-timing-check`, same build |
-| Request-grant loop slack, base revision | at least 80 ps | +139.4 ps through the cluster's views (placed +188.5 ps); +172.6 ps flat on the first routed top | top route 1, 1a28c26 |
+| Request-grant loop slack, base revision | at least 80 ps | +139.4 ps through the cluster's views (placed +188.5 ps); +172.6 ps flat on an earlier routed build | top route 1, 1a28c26; flat: `make viu_top-timing-check` on the 01:08 build |
 | Starting utilization in the cluster | 53% | 52.6% | `make viu_cluster-floorplan-check`, 56bf53e |
-| Channels between clusters | at most 12 um | 11.496 um | `make viu_top-floorplan-check` on the first routed top |
-| SLVT share | at most 25% of cells | cluster 9.6%, top 18.1% | `make viu_cluster-target-check viu_top-target-check` on the first routed top |
+| Channels between clusters | at most 12 um | 11.496 um | `make viu_top-floorplan-check` on the 01:08 build |
+| SLVT share | at most 25% of cells | cluster 9.6%, top 18.1% | `make viu_cluster-target-check viu_top-target-check` on the 01:08 build |
 | Static IR drop | 0.5% in a cluster, 2.0% at the top | cluster 0.18%; top not run (its workload fails on the final netlist) | cluster sign-off 1 |
 | Coefficient fetch | at most 6 cycles | 4 cycles by construction | doc/spec.rst |
 | Cells | cluster about 25,000, block about 120,000 | cluster 21,559, top 39,195 at synthesis | runs/first_synthesis.rst |

@@ -1,5 +1,9 @@
 THREADS ?= 4
 RTL := rtl/viu_pkg.sv $(filter-out rtl/viu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# each level's own sources, so that a change at the top leaves the clusters built
+RTL_viu_cluster := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/viu_cluster.json'))['files']))")
+RTL_viu_top := $(RTL)
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 comma := ,
@@ -18,7 +22,7 @@ include flow/viu_top/top.mk
 -include tests/*.mk
 
 # synthesis, with the cell count of the first run kept
-build/synth/%/netlist.v: $(RTL) constraints/%.sdc tools/synth.tcl
+build/synth/%/netlist.v: $$(RTL_$$*) constraints/%.sdc tools/synth.tcl
 	$(call synthesize,$*)
 	test -f build/synth/$*/first_cell_count.txt || cp build/synth/$*/cell_count.txt build/synth/$*/first_cell_count.txt
 

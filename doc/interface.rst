@@ -348,7 +348,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - ERROR, and the request is dropped. Fabric registers answer OKAY.
    * - ``hresetn`` during a waiting core-domain access
      - The access is abandoned. A write may or may not have taken effect, and the testbench
-       must accept both.
+       must accept both, but never a part of it. The next core-domain access waits for the
+       old handshake to drain and returns its own data.
    * - A W1C write to ERROR and a new error of the same bit in one cycle
      - The bit stays set, and ``error_id`` is not rewritten.
    * - A header SRAM write and a dispatcher read in one cycle

@@ -317,7 +317,11 @@ synchronous reset of the fabric domain, as AMBA requires, so an AHB transfer in 
 ``hclk`` cycle after it rises is taken.
 
 All logic uses synchronous resets, because ASAP7 has no scan flop with an asynchronous reset.
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The ready registers of the
+quad and setup ports are therefore reset from one stage earlier in the pipeline than the
+logic behind them, and released in the same cycle as that logic. Ready is low at the first
+edge at which the dispatcher or the primitive store loads its reset values, and a transfer
+taken at the edge before is emptied by the reset like any other held work.
 
 Core reset alone
 ----------------
@@ -334,9 +338,15 @@ The fabric domain keeps running. The core's reset state reaches ``hclk`` as a fl
 from the end of the reset pipeline, stretched on the core side to cover at least three
 ``hclk`` cycles so that a short reset is seen, and synchronized. FSTATUS shows it. While the
 flag is set, an access to a core-domain register, new or already waiting, ends with an
-ERROR response and its request is dropped. Fabric registers stay accessible. After
-the reset the core side acts on a request only once it has seen the request low, so a request
-raised before the reset is never carried out late.
+ERROR response and its request is dropped. Fabric registers stay accessible. The stretch is
+ten ``clk`` cycles after the reset, so even a reset of one ``clk`` cycle gives a flag longer
+than four ``hclk`` periods, which the fabric side always samples.
+
+After the reset the core side acts on a request only once its flag has ended and it has
+then seen the request low. A request that the fabric raised before it saw the flag ends with
+ERROR, so it must never be carried out, not even after the reset is over. A request that the
+core carried out before the reset took effect is undone by the reset, so an access that ends
+with ERROR has no effect.
 
 The first transfer after a core reset is taken in the first cycle in which ``quad_ready`` or
 ``setup_ready`` is high. The first core-domain register access that completes normally is
@@ -348,8 +358,16 @@ Fabric reset alone
 ``hresetn`` resets the AHB slave and the fabric registers, so CTRL.perf_enable falls and the
 performance counters stop, keeping their values. The core keeps running and none of its
 state changes. A core-domain access that was waiting is abandoned. A write abandoned this way
-may or may not have taken effect. The core side completes its half of the handshake, and
-the next core-domain access waits for that before it starts.
+may or may not have taken effect, but it takes effect whole or not at all. The request's
+index and write data registers have no reset and change only in the cycle a request is
+raised, so neither ``hresetn`` nor the next access can alter them while the core may still
+read them.
+
+The core side completes its half of the handshake. It can still act on the cut-off request
+until its synchronizer sees the request low, and the acknowledge then needs two ``hclk``
+cycles to come back, about 12 ns in all. The first core-domain access after ``hresetn``
+therefore waits six ``hclk`` cycles after the reset, and until the acknowledge is low,
+before it raises its request. It completes with its own data.
 
 
 Scan and clock gating

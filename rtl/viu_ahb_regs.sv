@@ -23,6 +23,11 @@ module viu_ahb_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h5649_5501;
 
+  // The core may still act on a request that hresetn cut off, for up to about 12 ns
+  // until its acknowledge has passed both synchronizers. Six hclk cycles after the
+  // reset cover that, so no access starts before the old handshake has drained.
+  localparam logic [2:0] DRAIN_CYCLES = 3'd6;
+
   localparam logic [1:0] INDEX_CTRL = 2'd1;
   localparam logic [1:0] INDEX_SCRATCH = 2'd3;
 
@@ -35,6 +40,11 @@ module viu_ahb_regs (
   logic [1:0]  fabric_index_q;
   logic        ctrl_q;
   logic [31:0] scratch_q;
+
+  logic        access_write_q;
+  logic [3:0]  access_index_q;
+  logic [2:0]  drain_q;
+  logic        launch;
 
   logic        core_wait_q;
   logic        core_req_q;
@@ -83,6 +93,17 @@ module viu_ahb_regs (
     endcase
   end
 
+  // a core-domain request starts once the previous handshake has ended
+  assign launch = core_wait_q && !core_req_q && !ack_synced && drain_q == 3'd0 && !in_reset_synced;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      drain_q <= DRAIN_CYCLES;
+    end else if (drain_q != 3'd0) begin
+      drain_q <= drain_q - 3'd1;
+    end
+  end
+
   // bus response
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -107,7 +128,7 @@ module viu_ahb_regs (
           core_wait_q <= 1'b0;
           core_req_q <= 1'b0;
           hreadyout_q <= 1'b1;
-        end else if (!core_req_q && !ack_synced) begin
+        end else if (launch) begin
           core_req_q <= 1'b1;
         end
       end else begin
@@ -127,17 +148,22 @@ module viu_ahb_regs (
     end
   end
 
+  // The request's payload has no reset and changes only as a request starts, so that
+  // neither hresetn nor a new access can alter it while the core may still read it.
   always_ff @(posedge hclk) begin
-    if (core_wait_q && !core_req_q) begin
+    if (launch) begin
+      core_write_q <= access_write_q;
+      core_index_q <= access_index_q;
       core_wdata_q <= hwdata[2:0];
     end
   end
 
+  // address phase
   always_ff @(posedge hclk) begin
     if (!error_first_q && !core_wait_q && transfer) begin
       fabric_index_q <= haddr[3:2];
-      core_write_q <= hwrite;
-      core_index_q <= haddr[5:2];
+      access_write_q <= hwrite;
+      access_index_q <= haddr[5:2];
     end
   end
 

@@ -183,8 +183,11 @@ module viu_core_regs (
       seen_low_q <= 1'b0;
       ack_q <= 1'b0;
     end else begin
+      // A request counts only once it is seen low after the reset flag has ended. A
+      // request that the fabric raised before it saw the flag ends with ERROR, so it
+      // must never be carried out.
       if (!req_synced) begin
-        seen_low_q <= 1'b1;
+        seen_low_q <= seen_low_q || !in_reset_q;
         ack_q <= 1'b0;
       end else if (act) begin
         ack_q <= 1'b1;

@@ -3,6 +3,7 @@ module viu_prim_store
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            ready_rst_n,
   input  logic            scan_en,
 
   input  logic            setup_valid,
@@ -135,7 +136,7 @@ module viu_prim_store
 
   // an attribute beat waits while a bank write still reads the a, b and c registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ready_rst_n) begin
       setup_ready_q <= 1'b0;
     end else begin
       setup_ready_q <= !(!expect_header_d && part_d == 2'd0 && write_pending_d);

@@ -3,6 +3,7 @@ module viu_quad_dispatch #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ready_rst_n,
   input  logic             scan_en,
 
   input  logic             quad_valid,
@@ -88,12 +89,18 @@ module viu_quad_dispatch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      quad_ready <= 1'b0;
       quad_accepted <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 3'(push);
-      quad_ready <= fill_next < 3'(FIFO_DEPTH);
       quad_accepted <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      quad_ready <= 1'b0;
+    end else begin
+      quad_ready <= fill_next < 3'(FIFO_DEPTH);
     end
   end
 

@@ -72,12 +72,14 @@ module viu_top (
   // reset pipeline
   logic cluster_rst_n;
   logic top_rst_n;
+  logic ready_rst_n;
 
   viu_reset_pipe u_reset (
     .clk           (clk),
     .rst_n         (rst_n),
     .cluster_rst_n (cluster_rst_n),
-    .top_rst_n     (top_rst_n)
+    .top_rst_n     (top_rst_n),
+    .ready_rst_n   (ready_rst_n)
   );
 
   // cluster interfaces
@@ -109,6 +111,7 @@ module viu_top (
   viu_quad_dispatch u_dispatch (
     .clk             (clk),
     .rst_n           (top_rst_n),
+    .ready_rst_n     (ready_rst_n),
     .scan_en         (scan_en),
     .quad_valid      (quad_valid),
     .quad_data       (quad_data),
@@ -143,6 +146,7 @@ module viu_top (
   viu_prim_store u_store (
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .ready_rst_n      (ready_rst_n),
     .scan_en          (scan_en),
     .setup_valid      (setup_valid),
     .setup_ready      (setup_ready),

@@ -5,7 +5,8 @@ Design review
 The plan of Market-VIU was reviewed before design work began, by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below was shown with a
 failing case and was fixed in the plan. No requirement was eased. Later work that changes the
-architecture gets the same review.
+architecture gets the same review. A second review of the plan, rows 13 to 16, found its
+cases while the design was being closed, and each was run on the design as it then stood.
 
 The bench runs are those of the testbench tb/viu_tb.sv. The status column says
 whether the covering test or run has been run. A finding whose run is marked "not yet run" is
@@ -138,3 +139,55 @@ not yet shown to be covered.
      - The estimate is noted, and the northwest quadrant is sized from trial synthesis.
      - Cell counts of the first synthesis of each level, recorded in runs/.
      - recorded in runs/first_synthesis.rst
+   * - 13
+     - Flushing a tiny result has two readings. A no-perspective component with
+       a = 0x00FFFFFF and b = c = 0 at x = 0.5 has the exact product 2^-126 - 2^-150.
+       Rounded on the subnormal grid first it ties up to 0x00800000 and survives, while a
+       24-bit normalize flushes it to 0. Random vectors almost never meet this boundary.
+     - serious
+     - Already settled by the specification (section Arithmetic): tininess is judged after
+       rounding to 24 bits with an unbounded exponent, for the multiply, the add and the
+       reciprocal, so the product flushes to 0. The model and the RTL follow it.
+     - ``tests/cases/fp_mul.txt`` holds this operand pair and its neighbours.
+       ``test=subnormal_edge`` sends a = 0x00FFFFFF, 0x01000000, 0x00800001, 0x01000001 and
+       their negatives through the whole block, and a smooth attribute on both rows of the
+       boundary table.
+     - passes, before and after the change of rows 14 to 16
+   * - 14
+     - ``hresetn`` in the middle of a core-domain write left the request's payload open to
+       change while the core could still act on it. The next access loaded its address at
+       once, and the old acknowledge could pass as the new one's, so a mixed index and value
+       or stale read data were possible.
+     - serious
+     - The index, direction and write data of a request have no reset and load only in the
+       cycle the request is raised. After ``hresetn`` the first core-domain access waits six
+       ``hclk`` cycles, which covers the cut-off request and its acknowledge in both
+       synchronizers, before it raises its request.
+     - ``test=fabric_reset_write`` cuts a W1C write at every ``hclk`` edge of its handshake,
+       at ten clock phase relations, and checks the first access after the reset and the log
+       of requests carried out by the core. The same run at a 2.1 ns core clock shows the
+       fault on the design before the change.
+     - passes; the run at 2.1 ns failed before the change
+   * - 15
+     - A write raised just before a short core reset could be carried out after the reset
+       and still end with ERROR, because the core side needed only to have seen the request
+       low once since its reset.
+     - serious
+     - The core side counts a request only once its stretched reset flag has ended and it
+       has then seen the request low. The ten-cycle stretch is longer than four ``hclk``
+       periods, so the fabric side always sees the flag and drops the request.
+     - ``test=core_reset_short`` starts a write from 20 cycles before to 10 after a core
+       reset of 1 to 6 cycles, and requires that an access ending with ERROR was never
+       carried out and one ending OKAY exactly once.
+     - passes; failed before the change
+   * - 16
+     - ``quad_ready`` and ``setup_ready`` stayed high for the first cycle of a core reset,
+       so a port took a transfer at the edge where the logic behind it loaded its reset
+       values.
+     - serious
+     - The ready registers are reset from one stage earlier in the reset pipeline than the
+       logic behind them and are released with it.
+     - Every bench run checks that no transfer is taken at an edge where the dispatcher or
+       the primitive store is in reset. ``test=reset_ready`` holds both valids high through
+       16 core resets of 1 to 20 cycles.
+     - passes; failed before the change

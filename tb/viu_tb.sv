@@ -156,11 +156,21 @@ module viu_tb;
   end
 
   // hclk is 2.5 ns with an offset that is no multiple of the clk period
+  // A run moves the phase of hclk against clk by setting hclk_shift, which
+  // lengthens one low half period.
+  real hclk_offset = 0.37;
+  real hclk_shift = 0.0;
+
   initial begin
-    #0.37;
+    void'($value$plusargs("hclk_offset=%f", hclk_offset));
+    #(hclk_offset);
     forever begin
       #1.25;
       hclk = ~hclk;
+      if (!hclk && hclk_shift > 0.0) begin
+        #(hclk_shift);
+        hclk_shift = 0.0;
+      end
     end
   end
 
@@ -328,6 +338,14 @@ module viu_tb;
   int ids_at_reset [$];
   int first_quad_cycle = -1;
   int first_setup_cycle = -1;
+
+  // With reset_hold_valid set, both ports keep valid high with junk from the
+  // fall of rst_n until the cycle in which their ready is expected back, and
+  // present real traffic from that cycle on.
+  bit reset_hold_valid = 1'b0;
+
+  // pixels whose beats are printed, by primitive
+  logic [3:0] show_pixels [IDS];
 
   // random primitives and quads
   // Generators and model calls are class methods, because Verilator inlines a
@@ -676,6 +694,11 @@ module viu_tb;
       end
     end
 
+    // the reset has emptied the block by now, so new traffic can be queued
+    if (clear_pending && ready_delay >= 0 && cycle >= fall_cycle + ready_delay_max + 1) begin
+      clear_scoreboard();
+    end
+
     // Inputs stay valid while rst_n is low, to show that nothing is taken, and
     // stay idle from its rise until the scoreboard has been cleared.
     junk = power_on_done && (rst_low || clear_pending);
@@ -691,13 +714,13 @@ module viu_tb;
     end
 
     // quad port
-    quad_junk = junk;
-    if (junk) begin
+    quad_junk = junk || (reset_hold_valid && reset_seen && (rst_low || cycle < rise_cycle + ready_delay_quad));
+    if (quad_junk) begin
       if (quad_presented) begin
         free_tag(quad_presented_tag);
         quad_presented = 1'b0;
       end
-      quad_valid = rst_low;
+      quad_valid = rst_low || reset_hold_valid;
       quad_data = quad_word(random_quad(draw(IDS), 1'b0, 1'b0), TAGS - 1);
     end else if (!quad_presented) begin
       quad_valid = 1'b0;
@@ -718,10 +741,10 @@ module viu_tb;
     end
 
     // setup port
-    setup_junk = junk;
-    if (junk) begin
+    setup_junk = junk || (reset_hold_valid && reset_seen && (rst_low || cycle < rise_cycle + ready_delay_setup));
+    if (setup_junk) begin
       setup_presented = 1'b0;
-      setup_valid = rst_low;
+      setup_valid = rst_low || reset_hold_valid;
       setup_data = '0;
     end else if (!setup_presented) begin
       setup_valid = 1'b0;
@@ -938,6 +961,12 @@ module viu_tb;
       fail($sformatf("rf%0d: quad %0d beat %0d is attribute %0d pixel %0d, expected attribute %0d pixel %0d", port,
                      tag, index, rf_attr[port], rf_pixel[port], attr, pixel));
     end
+    if (show_pixels[tag_prim[tag]][pixel]) begin
+      $display("rf%0d: primitive %0d attribute %0d mode %0d pixel %0d, components 0 to 3: got %h %h %h %h, model %h %h %h %h", port,
+               tag_prim[tag], attr, tag_modes[tag][attr], pixel, rf_data[port][31:0], rf_data[port][63:32],
+               rf_data[port][95:64], rf_data[port][127:96], expected[31:0], expected[63:32], expected[95:64],
+               expected[127:96]);
+    end
     if (rf_data[port] !== expected) begin
       fail($sformatf("rf%0d: quad %0d (primitive %0d) attribute %0d mode %0d pixel %0d: got %h %h %h %h, expected %h %h %h %h",
                      port, tag, tag_prim[tag], attr, tag_modes[tag][attr], pixel,
@@ -954,10 +983,6 @@ module viu_tb;
   endfunction
 
   function automatic void sample_core();
-    if (clear_pending && ready_delay >= 0 && cycle >= fall_cycle + ready_delay_max + 1) begin
-      clear_scoreboard();
-    end
-
     // control outputs are never unknown once reset has acted
     if ($isunknown({quad_ready, setup_ready, setup_free_valid, rf_valid})) begin
       fail($sformatf("unknown control output: quad_ready %b setup_ready %b setup_free_valid %b rf_valid %b", quad_ready,
@@ -1034,6 +1059,85 @@ module viu_tb;
     end
   end
 
+  // Ports against the reset of the unit behind them, sampled at the clk edge.
+  // The dispatcher takes quads and the primitive store takes setup beats.
+  int dispatch_reset_cycle = -1;
+  int store_reset_cycle = -1;
+  int quad_valid_in_reset = 0;
+  int setup_valid_in_reset = 0;
+
+  always @(posedge clk) begin
+    if (quad_valid === 1'b1 && quad_ready === 1'b1) begin
+      if (dut.u_dispatch.rst_n !== 1'b1) begin
+        fail($sformatf("quad port took a transfer at the edge where the dispatcher is in reset (rst_n %b)",
+                       dut.u_dispatch.rst_n));
+      end else if (reset_hold_valid && quad_junk && power_on_done && dispatch_reset_cycle >= fall_cycle) begin
+        fail($sformatf("quad port took a transfer %0d cycles after rst_n rose, after the dispatcher left reset and before its first ready was expected",
+                       cycle - rise_cycle));
+      end
+    end
+    if (setup_valid === 1'b1 && setup_ready === 1'b1) begin
+      if (dut.u_store.rst_n !== 1'b1) begin
+        fail($sformatf("setup port took a transfer at the edge where the primitive store is in reset (rst_n %b)",
+                       dut.u_store.rst_n));
+      end else if (reset_hold_valid && setup_junk && power_on_done && store_reset_cycle >= fall_cycle) begin
+        fail($sformatf("setup port took a transfer %0d cycles after rst_n rose, after the primitive store left reset and before its first ready was expected",
+                       cycle - rise_cycle));
+      end
+    end
+    if (dut.u_dispatch.rst_n === 1'b0) begin
+      dispatch_reset_cycle = cycle;
+      quad_valid_in_reset += int'(quad_valid);
+    end
+    if (dut.u_store.rst_n === 1'b0) begin
+      store_reset_cycle = cycle;
+      setup_valid_in_reset += int'(setup_valid);
+    end
+  end
+
+  // Requests carried out by the core-domain register block, as it acts on
+  // them at a clk edge outside its reset.
+  typedef struct packed {
+    logic write;
+    logic [3:0] index;
+    logic [2:0] wdata;
+  } core_act_t;
+
+  core_act_t core_acts [$];
+  int core_act_cycles [$];
+  real core_req_rise_ns = -1.0;
+  real core_regs_reset_ns = -1.0;
+  int core_regs_reset_cycle = -1;
+
+  always @(posedge dut.core_req) begin
+    core_req_rise_ns = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (dut.u_core_regs.rst_n === 1'b0) begin
+      core_regs_reset_ns = $realtime;
+      core_regs_reset_cycle = cycle;
+    end else if (dut.u_core_regs.act === 1'b1) begin
+      core_act_t act;
+      act.write = dut.u_core_regs.core_write;
+      act.index = dut.u_core_regs.core_index;
+      act.wdata = dut.u_core_regs.core_wdata;
+      core_acts.push_back(act);
+      core_act_cycles.push_back(cycle);
+      if (core_req_rise_ns >= 0.0 && core_regs_reset_ns >= 0.0 && core_req_rise_ns < core_regs_reset_ns) begin
+        fail($sformatf("core carried out a request raised at %.3f ns, before its reset edge at %.3f ns", core_req_rise_ns,
+                       core_regs_reset_ns));
+      end
+    end
+  end
+
+  function automatic string act_text(input core_act_t act);
+    if (act.write) begin
+      return $sformatf("write index %0d data %b", act.index, act.wdata);
+    end
+    return $sformatf("read index %0d", act.index);
+  endfunction
+
   // AHB-Lite master, with a second slave that inserts wait states
   typedef struct packed {
     logic ours;
@@ -1048,6 +1152,8 @@ module viu_tb;
   ahb_op_t ahb_ops [$];
   logic [31:0] ahb_rdata [$];
   logic ahb_resp [$];
+  int ahb_waits [$];
+  bit ahb_read_junk = 1'b0;
   bit ahb_data_phase_ours = 1'b0;
   bit ahb_other_ready = 1'b1;
   bit ahb_aborted = 1'b0;
@@ -1134,6 +1240,7 @@ module viu_tb;
     ahb_aborted = 1'b0;
     ahb_rdata.delete();
     ahb_resp.delete();
+    ahb_waits.delete();
     forever begin
       #0.25;
       if (ahb_release_reset) begin
@@ -1147,6 +1254,8 @@ module viu_tb;
         ahb_other_ready = ahb_ops[data_index].ours || other_left == 0;
         if (ahb_ops[data_index].write) begin
           hwdata = ahb_ops[data_index].wdata;
+        end else if (ahb_read_junk) begin
+          hwdata = 32'hFFFF_FFFF;
         end
       end else begin
         ahb_data_phase_ours = 1'b0;
@@ -1198,6 +1307,7 @@ module viu_tb;
             ahb_rdata.push_back('0);
             ahb_resp.push_back(1'b0);
           end
+          ahb_waits.push_back(stall);
         end
         if (stall > ahb_longest_wait) begin
           ahb_longest_wait = stall;
@@ -2477,6 +2587,607 @@ module viu_tb;
     end
   endtask
 
+  // Products next to 2^-126 at the center of pixel 0 of quad (0, 0), where x
+  // is 0.5. An exact product of 2^-126 - 2^-150 fits in 24 bits, so it is tiny
+  // after rounding and flushes, although rounding on the subnormal grid would
+  // give 0x00800000. The second primitive puts the same values on b, so that
+  // pixel 1 at y = 0.5 takes them through the other lane.
+  task automatic run_subnormal_edge();
+    logic [31:0] edge_value [16];
+    logic [31:0] other_value [16];
+    logic [31:0] c_value [16];
+    logic [31:0] result [16];
+    logic [15:0][127:0] model;
+    logic [31:0] w;
+    quad_t q;
+    traffic_on = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 0;
+    end
+
+    // no perspective, positive
+    edge_value[0] = 32'h00FF_FFFF;
+    edge_value[1] = 32'h0100_0000;
+    edge_value[2] = 32'h0080_0001;
+    edge_value[3] = 32'h0100_0001;
+    result[0] = 32'h0000_0000;
+    result[1] = 32'h0080_0000;
+    result[2] = 32'h0000_0000;
+    result[3] = 32'h0080_0001;
+
+    // no perspective, negative, where -0 + +0 gives +0
+    edge_value[4] = 32'h80FF_FFFF;
+    edge_value[5] = 32'h8100_0000;
+    edge_value[6] = 32'h8080_0001;
+    edge_value[7] = 32'h8100_0001;
+    result[4] = 32'h0000_0000;
+    result[5] = 32'h8080_0000;
+    result[6] = 32'h0000_0000;
+    result[7] = 32'h8080_0001;
+
+    // signed zeros, and sums that cancel to one unit of 2^-149
+    edge_value[8] = 32'h80FF_FFFF;
+    edge_value[9] = 32'h00FF_FFFF;
+    edge_value[10] = 32'h0100_0000;
+    edge_value[11] = 32'h0100_0001;
+    result[8] = 32'h8000_0000;
+    result[9] = 32'h0000_0000;
+    result[10] = 32'h8000_0000;
+    result[11] = 32'h0000_0000;
+
+    // smooth, with w = 0x3F7FFFFE from q = 0x3F800001
+    edge_value[12] = 32'h00FF_FFFF;
+    edge_value[13] = 32'h0100_0000;
+    edge_value[14] = 32'h0100_0001;
+    edge_value[15] = 32'h8100_0001;
+    result[12] = 32'h0000_0000;
+    result[13] = 32'h0000_0000;
+    result[14] = 32'h0080_0000;
+    result[15] = 32'h8080_0000;
+
+    for (int i = 0; i < 16; i++) begin
+      other_value[i] = 32'h0000_0000;
+      c_value[i] = 32'h0000_0000;
+    end
+    other_value[8] = 32'h8000_0000;
+    other_value[9] = 32'h8000_0000;
+    c_value[8] = 32'h8000_0000;
+    c_value[9] = 32'h8000_0000;
+    c_value[10] = 32'h8080_0001;
+    c_value[11] = 32'h8080_0000;
+
+    w = ref_recip(32'h3F80_0001);
+    $display("subnormal_edge: model w for q = 3f800001 is %h, expected 3f7ffffe", w);
+    if (w !== 32'h3F7F_FFFE) begin
+      fail($sformatf("reference model gives w = %h for q = 3f800001, expected 3f7ffffe", w));
+    end
+
+    for (int id = 0; id < 2; id++) begin
+      prim_t p;
+      p = '0;
+      p.count = 2'd3;
+      p.cq = 32'h3F80_0001;
+      p.modes = {2'd0, 2'd1, 2'd1, 2'd1};
+      for (int attr = 0; attr < 4; attr++) begin
+        for (int comp = 0; comp < 4; comp++) begin
+          if (id == 0) begin
+            p.a[attr][comp] = edge_value[4*attr + comp];
+            p.b[attr][comp] = other_value[4*attr + comp];
+          end else begin
+            p.a[attr][comp] = other_value[4*attr + comp];
+            p.b[attr][comp] = edge_value[4*attr + comp];
+          end
+          p.c[attr][comp] = c_value[4*attr + comp];
+        end
+      end
+
+      // the model must agree with the values worked out by hand
+      q = '0;
+      q.id = 6'(id);
+      q.coverage = 16'hFFFF;
+      q.mask = 4'hF;
+      q.count = p.count;
+      model = expectation::quad_results(p, q);
+      for (int attr = 0; attr < 4; attr++) begin
+        for (int pixel = 0; pixel < 2; pixel++) begin
+          if (id == 0 && pixel == 1) begin
+            continue;
+          end
+          for (int comp = 0; comp < 4; comp++) begin
+            if (model[4*attr + pixel][32*comp +: 32] !== result[4*attr + comp]) begin
+              fail($sformatf("reference model gives %h for primitive %0d attribute %0d pixel %0d component %0d, expected %h",
+                             model[4*attr + pixel][32*comp +: 32], id, attr, pixel, comp, result[4*attr + comp]));
+            end
+          end
+        end
+      end
+
+      queue_packet(id, p, 1'b0);
+      show_pixels[id] = id == 0 ? 4'b0101 : 4'b0011;
+    end
+
+    // four quads a primitive, one on each cluster
+    for (int id = 0; id < 2; id++) begin
+      for (int n = 0; n < 4; n++) begin
+        q = '0;
+        q.id = 6'(id);
+        q.coverage = 16'hFFFF;
+        q.mask = 4'hF;
+        q.count = 2'd3;
+        q.last = 1'(n == 3);
+        q.after_packet = 1'b1;
+        queue_quad(q);
+      end
+    end
+    drain(4000);
+    if (quads_done != 8) begin
+      fail($sformatf("%0d of 8 quads came back", quads_done));
+    end
+  endtask
+
+  // hresetn during a core-domain write
+  localparam int ERROR_PRIM = 42;
+
+  function automatic logic [31:0] error_word(input logic [2:0] bits, input logic [5:0] id);
+    return {18'h0, id, 5'h0, bits};
+  endfunction
+
+  function automatic bit core_register(input logic [11:0] addr);
+    return addr >= REG_STATUS && addr <= REG_MERGE_COUNT;
+  endfunction
+
+  task automatic wait_quads_done(input int count, input int limit);
+    int start;
+    start = cycle;
+    while (quads_done < count) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("quad results missing after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // a covered quad with location 3 and a wrong attribute count sets ERROR bits 1 and 2
+  task automatic raise_error_bits(input int id, input bit last);
+    quad_t q;
+    int done_before;
+    q = random_quad(id, last, 1'b1);
+    q.location = 2'd3;
+    q.count = prim_data[id].count + 2'd1;
+    done_before = quads_done;
+    queue_quad(q);
+    wait_quads_done(done_before + 1, 2000);
+    wait_cycles(10);
+  endtask
+
+  // moves the rising edge of hclk by shift ns against clk, and reports the new phase
+  task automatic shift_hclk(input real shift);
+    real hclk_edge;
+    wait (ahb_start == 1'b0);
+    @(posedge hclk);
+    hclk_shift = shift;
+    repeat (3) @(posedge hclk);
+    hclk_edge = $realtime;
+    @(posedge clk);
+    $display("hclk rises %.2f ns before clk", $realtime - hclk_edge);
+  endtask
+
+  // Checks the requests that the core carried out since index first against
+  // the accesses in ahb_ops. One request more than the accesses must be the
+  // cut-off write, carried out whole, and comes first. Returns whether the
+  // cut-off write was carried out.
+  function automatic bit check_core_acts(input int first, input core_act_t cut, input string trial);
+    core_act_t wanted [$];
+    int extra;
+    int index;
+    foreach (ahb_ops[i]) begin
+      core_act_t want;
+      if (core_register(ahb_ops[i].addr)) begin
+        want.write = ahb_ops[i].write;
+        want.index = ahb_ops[i].addr[5:2];
+        want.wdata = ahb_ops[i].write ? ahb_ops[i].wdata[2:0] : 3'b000;
+        wanted.push_back(want);
+      end
+    end
+    extra = core_acts.size() - first - wanted.size();
+    if (extra < 0 || extra > 1) begin
+      fail($sformatf("%s: the core carried out %0d requests for %0d accesses", trial, core_acts.size() - first,
+                     wanted.size()));
+      return 1'b0;
+    end
+    index = first;
+    if (extra == 1) begin
+      if (core_acts[index] !== cut) begin
+        fail($sformatf("%s: the cut-off access (%s) was carried out as %s", trial, act_text(cut),
+                       act_text(core_acts[index])));
+      end
+      index++;
+    end
+    foreach (wanted[i]) begin
+      core_act_t seen;
+      seen = core_acts[index + i];
+      if (seen.write !== wanted[i].write || seen.index !== wanted[i].index
+          || (seen.write && seen.wdata !== wanted[i].wdata)) begin
+        fail($sformatf("%s: access %0d after hresetn (%s) was carried out as %s", trial, i, act_text(wanted[i]),
+                       act_text(seen)));
+        break;
+      end
+    end
+    return extra == 1;
+  endfunction
+
+  // hresetn falls at every hclk edge from the address phase of a W1C write to
+  // ERROR until after it completes, and stays low for one or three cycles, at
+  // several phases of hclk against clk. The first access after hresetn starts
+  // in the first cycle after it rises and is followed by a read of every
+  // core-domain register.
+  task automatic run_fabric_reset_write();
+    logic [31:0] snapshot [6];
+    logic [31:0] data;
+    logic error;
+    int trials;
+    int taken;
+    traffic_on = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 0;
+    end
+
+    // a primitive that stays valid, and counters away from zero
+    queue_packet(ERROR_PRIM, random_prim(2, 0), 1'b0);
+    wait_written(ERROR_PRIM, 200);
+    ahb_set(REG_CTRL, 32'h1);
+    wait_cycles(20);
+    for (int n = 0; n < 3; n++) begin
+      queue_quad(random_quad(ERROR_PRIM, 1'b0, 1'b1));
+    end
+    wait_quads_done(3, 2000);
+    wait_cycles(20);
+    ahb_set(REG_CTRL, 32'h0);
+    wait_cycles(20);
+
+    // all three ERROR bits, with the primitive's ID
+    queue_packet(ERROR_PRIM, random_prim(1, 0), 1'b1);
+    wait_setup_idle(200);
+    raise_error_bits(ERROR_PRIM, 1'b0);
+    ahb_expect(REG_ERROR, error_word(3'b111, ERROR_PRIM));
+    for (int i = 0; i < 6; i++) begin
+      ahb_read(REG_STATUS + 12'(4 * i), snapshot[i], error);
+      if (error !== 1'b0) begin
+        fail("core register read failed before the sweep");
+      end
+    end
+    $display("fabric_reset_write: STATUS %h ERROR %h QUAD_COUNT %h BEAT_COUNT %h REFUSE_COUNT %h MERGE_COUNT %h",
+             snapshot[0], snapshot[1], snapshot[2], snapshot[3], snapshot[4], snapshot[5]);
+    if (snapshot[2] == 32'h0 || snapshot[3] == 32'h0) begin
+      fail("counters still zero before the sweep");
+    end
+
+    ahb_read_junk = 1'b1;
+    trials = 0;
+    taken = 0;
+    for (int phase = 0; phase < 5; phase++) begin
+      int waits;
+      shift_hclk(phase > 0 ? 0.1 : 0.0);
+
+      // an undisturbed write that clears nothing gives the handshake length
+      ahb_go_one(ahb_op(1'b1, REG_ERROR, 32'h0));
+      waits = ahb_waits.size() > 0 ? ahb_waits[0] : 0;
+      if (ahb_resp.size() != 1 || ahb_resp[0] !== 1'b0) begin
+        fail("write of zero to ERROR failed");
+      end
+      $display("fabric_reset_write: phase %0d, a core-domain write holds hreadyout low for %0d cycles", phase, waits);
+
+      for (int trial_index = 0; trial_index < 6 * (waits + 3); trial_index++) begin
+        int edge_index;
+        int hold;
+        int variant;
+        int first_act;
+        bit completed;
+        bit cut_done;
+        logic [2:0] bits;
+        core_act_t cut;
+        string first_name;
+        string trial;
+        edge_index = trial_index / 6;
+        variant = trial_index % 3;
+        hold = (trial_index / 3) % 2 == 0 ? 1 : 3;
+        case (variant)
+          0: first_name = "QUAD_COUNT read";
+          1: first_name = "STATUS read";
+          default: first_name = "ERROR write";
+        endcase
+        trial = $sformatf("phase %0d, hresetn low from edge %0d of the write (last edge %0d) for %0d cycles, then %s", phase, edge_index, waits + 1,
+                          hold, first_name);
+
+        // The W1C write clears bit 1, and hresetn is low at edge_index edges after
+        // its address phase. The engine is restarted as soon as it stops, so that
+        // hresetn can be low at one edge only.
+        first_act = core_acts.size();
+        ahb_ops.delete();
+        ahb_ops.push_back(ahb_op(1'b1, REG_ERROR, 32'h0000_0002));
+        @(negedge hclk);
+        fork
+          begin
+            #0.05;
+            ahb_done = 1'b0;
+            ahb_start = 1'b1;
+            wait (ahb_done);
+          end
+          begin
+            @(posedge hclk);
+            repeat (edge_index) @(posedge hclk);
+            #0.25;
+            hresetn = 1'b0;
+          end
+        join
+        completed = !ahb_aborted && ahb_resp.size() == 1;
+        if (completed && ahb_resp[0] !== 1'b0) begin
+          fail($sformatf("%s: the write ended with ERROR before hresetn", trial));
+        end
+        repeat (hold - 1) @(posedge hclk);
+
+        // first access in the first cycle after hresetn rises, then every core register
+        ahb_ops.delete();
+        case (variant)
+          0: ahb_ops.push_back(ahb_op(1'b0, REG_QUAD_COUNT, '0));
+          1: ahb_ops.push_back(ahb_op(1'b0, REG_STATUS, '0));
+          default: ahb_ops.push_back(ahb_op(1'b1, REG_ERROR, 32'h0000_0004));
+        endcase
+        ahb_ops.push_back(ahb_op(1'b0, REG_ERROR, '0));
+        for (int i = 0; i < 6; i++) begin
+          if (i != 1) begin
+            ahb_ops.push_back(ahb_op(1'b0, REG_STATUS + 12'(4 * i), '0));
+          end
+        end
+        ahb_ops.push_back(ahb_op(1'b0, REG_ERROR, '0));
+        ahb_ops.push_back(ahb_op(1'b0, REG_CTRL, '0));
+        ahb_ops.push_back(ahb_op(1'b0, REG_SCRATCH, '0));
+        ahb_release_reset = 1'b1;
+        ahb_go();
+        wait_cycles(30);
+
+        if (ahb_resp.size() != ahb_ops.size()) begin
+          fail($sformatf("%s: only %0d of %0d accesses after hresetn completed", trial, ahb_resp.size(),
+                         ahb_ops.size()));
+          continue;
+        end
+        foreach (ahb_resp[i]) begin
+          if (ahb_resp[i] !== 1'b0) begin
+            fail($sformatf("%s: access %0d after hresetn ended with ERROR", trial, i));
+          end
+        end
+        if (variant == 0 && ahb_rdata[0] !== snapshot[2]) begin
+          fail($sformatf("%s: first read after hresetn, of QUAD_COUNT, gave %h, expected %h", trial, ahb_rdata[0],
+                         snapshot[2]));
+        end
+        if (variant == 1 && ahb_rdata[0] !== snapshot[0]) begin
+          fail($sformatf("%s: first read after hresetn, of STATUS, gave %h, expected %h", trial, ahb_rdata[0],
+                         snapshot[0]));
+        end
+
+        // ERROR takes the cut-off write whole or not at all
+        data = ahb_rdata[1];
+        bits = data[2:0];
+        if (data !== ahb_rdata[7]) begin
+          fail($sformatf("%s: ERROR read %h and then %h", trial, data, ahb_rdata[7]));
+        end
+        if (data !== error_word({variant != 2, 1'b0, 1'b1}, ERROR_PRIM)
+            && data !== error_word({variant != 2, 1'b1, 1'b1}, ERROR_PRIM)) begin
+          fail($sformatf("%s: ERROR reads %h, expected %h or %h", trial, data,
+                         error_word({variant != 2, 1'b0, 1'b1}, ERROR_PRIM),
+                         error_word({variant != 2, 1'b1, 1'b1}, ERROR_PRIM)));
+        end
+        if (completed && bits[1] !== 1'b0) begin
+          fail($sformatf("%s: the write completed OKAY before hresetn but ERROR bit 1 is still set", trial));
+        end
+
+        // the other core registers keep their values
+        for (int i = 0; i < 6; i++) begin
+          int slot;
+          if (i == 1) begin
+            continue;
+          end
+          slot = i == 0 ? 2 : i + 1;
+          if (ahb_rdata[slot] !== snapshot[i]) begin
+            fail($sformatf("%s: core register %h reads %h after hresetn, %h before", trial, REG_STATUS + 12'(4 * i),
+                           ahb_rdata[slot], snapshot[i]));
+          end
+        end
+        if (ahb_rdata[8] !== 32'h0 || ahb_rdata[9] !== 32'h0) begin
+          fail($sformatf("%s: CTRL %h and SCRATCH %h after hresetn", trial, ahb_rdata[8], ahb_rdata[9]));
+        end
+
+        // what the core carried out agrees with ERROR
+        cut.write = 1'b1;
+        cut.index = REG_ERROR[5:2];
+        cut.wdata = 3'b010;
+        cut_done = check_core_acts(first_act, cut, trial);
+        if (cut_done && bits[1]) begin
+          fail($sformatf("%s: the core carried out the cut-off write, but ERROR bit 1 is still set", trial));
+        end
+        if (!cut_done && !bits[1]) begin
+          fail($sformatf("%s: ERROR bit 1 was cleared, but the core never carried out the cut-off write", trial));
+        end
+        if (completed && !cut_done) begin
+          fail($sformatf("%s: the write completed OKAY but the core never carried it out", trial));
+        end
+        trials++;
+        if (cut_done) begin
+          taken++;
+        end
+
+        // set the cleared bits again
+        error_expect = bits;
+        if (bits != 3'b111) begin
+          raise_error_bits(ERROR_PRIM, 1'b0);
+        end
+        ahb_expect(REG_ERROR, error_word(3'b111, ERROR_PRIM));
+      end
+    end
+    ahb_read_junk = 1'b0;
+    $display("fabric_reset_write: %0d trials, the cut-off write took effect in %0d", trials, taken);
+
+    // clear everything and let the primitive go
+    ahb_set(REG_ERROR, 32'h0000_0007);
+    error_expect = '0;
+    ahb_expect(REG_ERROR, 32'h0);
+    queue_quad(random_quad(ERROR_PRIM, 1'b1, 1'b1));
+  endtask
+
+  // A W1C write to ERROR starts from 20 clk cycles before to 10 after the
+  // fall of a short rst_n pulse. Every write that ends with ERROR must never
+  // have been carried out by the core, and every write that ends OKAY
+  // exactly once.
+  task automatic run_core_reset_short();
+    int lengths [4];
+    int okay_count [4];
+    int error_count [4];
+    lengths = '{1, 2, 3, 6};
+    traffic_on = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 0;
+    end
+    for (int length_index = 0; length_index < 4; length_index++) begin
+      okay_count[length_index] = 0;
+      error_count[length_index] = 0;
+      shift_hclk(length_index > 0 ? 0.13 : 0.0);
+      for (int offset = -20; offset <= 10; offset++) begin
+        int id;
+        int first_act;
+        int acts;
+        logic write_error;
+        quad_t q;
+        string trial;
+        trial = $sformatf("rst_n low %0d cycles, write %0d cycles after its fall", lengths[length_index], offset);
+
+        // bit 2 set first, so that the write has a bit to clear
+        wait_free_id(4'hF, 2000, id);
+        queue_packet(id, random_prim(1, 0), 1'b0);
+        q = random_quad(id, 1'b1, 1'b1);
+        q.location = 2'd3;
+        queue_quad(q);
+        drain(2000);
+        ahb_expect(REG_ERROR, 32'h0000_0004);
+
+        first_act = core_acts.size();
+        write_error = 1'bx;
+        tick();
+        fork
+          begin
+            if (offset > 0) begin
+              wait_cycles(offset);
+            end
+            ahb_write(REG_ERROR, 32'h0000_0004, write_error);
+          end
+          begin
+            if (offset < 0) begin
+              wait_cycles(-offset);
+            end
+            rst_n_request = 1'b0;
+            repeat (lengths[length_index]) begin
+              tick();
+            end
+            rst_n_request = 1'b1;
+          end
+        join
+        wait_cycles(30);
+        wait_core_ready(60);
+        wait_cycles(30);
+
+        // scoreboard of what the core carried out
+        acts = core_acts.size() - first_act;
+        if (write_error === 1'b1) begin
+          error_count[length_index]++;
+          if (acts != 0) begin
+            string when;
+            when = "after";
+            if (core_act_cycles[first_act] < core_regs_reset_cycle) begin
+              when = "before";
+            end
+            fail($sformatf("%s: the write ended with ERROR, but the core carried it out %0d times, at cycle %0d, %s the core-domain registers were last in reset (cycle %0d)",
+                           trial, acts, core_act_cycles[first_act], when, core_regs_reset_cycle));
+          end
+        end else if (write_error === 1'b0) begin
+          okay_count[length_index]++;
+          if (acts != 1) begin
+            fail($sformatf("%s: the write ended OKAY, but the core carried it out %0d times", trial, acts));
+          end else if (core_acts[first_act].write !== 1'b1 || core_acts[first_act].index !== REG_ERROR[5:2]
+                       || core_acts[first_act].wdata !== 3'b100) begin
+            fail($sformatf("%s: the write was carried out as %s", trial, act_text(core_acts[first_act])));
+          end
+        end else begin
+          fail($sformatf("%s: the write never ended", trial));
+        end
+
+        // the reset has cleared ERROR, and no late write follows
+        ahb_expect(REG_ERROR, 32'h0);
+        ahb_expect(REG_STATUS, STATUS_IDLE);
+        error_expect = '0;
+        if (core_acts.size() != first_act + acts + 2) begin
+          fail($sformatf("%s: two reads after the reset were carried out %0d times", trial,
+                         core_acts.size() - first_act - acts));
+        end
+      end
+      $display("core_reset_short: rst_n low %0d cycles: %0d writes OKAY, %0d ERROR", lengths[length_index],
+               okay_count[length_index], error_count[length_index]);
+    end
+  endtask
+
+  // Core resets of one to twenty cycles in mid-traffic, with both input ports
+  // kept valid through the reset. Each port must take its first transfer in
+  // the cycle its ready returns, which the power-on reset measured.
+  task automatic run_reset_ready();
+    int lengths [8];
+    lengths = '{1, 2, 3, 4, 5, 6, 9, 20};
+    traffic_random();
+    traffic_special_percent = 0;
+    traffic_reserved_percent = 0;
+    traffic_mismatch_percent = 0;
+    traffic_early_percent = 100;
+    setup_gap_percent = 0;
+    quad_gap_percent = 0;
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 0;
+    end
+    reset_hold_valid = 1'b1;
+    traffic_prims_left = 1000000;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    for (int i = 0; i < 16; i++) begin
+      wait_cycles(40 + 13 * i);
+      tick();
+      rst_n_request = 1'b0;
+      first_quad_cycle = -1;
+      first_setup_cycle = -1;
+      repeat (lengths[i % 8]) begin
+        tick();
+      end
+      rst_n_request = 1'b1;
+      tick();
+      while (cycle < rise_cycle + ready_delay_max + 3) begin
+        tick();
+      end
+      if (dispatch_reset_cycle < fall_cycle || store_reset_cycle < fall_cycle) begin
+        fail($sformatf("rst_n low %0d cycles never reached the dispatcher or the primitive store", lengths[i % 8]));
+      end
+      if (first_quad_cycle != rise_cycle + ready_delay_quad || first_setup_cycle != rise_cycle + ready_delay_setup) begin
+        fail($sformatf("rst_n low %0d cycles: the first quad was taken %0d cycles and the first setup beat %0d cycles after rst_n rose, expected %0d and %0d",
+                       lengths[i % 8], first_quad_cycle < 0 ? -1 : first_quad_cycle - rise_cycle,
+                       first_setup_cycle < 0 ? -1 : first_setup_cycle - rise_cycle, ready_delay_quad,
+                       ready_delay_setup));
+      end
+    end
+    traffic_prims_left = 0;
+    wait_cycles(500);
+    reset_hold_valid = 1'b0;
+    $display("reset_ready: %0d quads taken in all, quad_valid high at %0d edges with the dispatcher in reset, setup_valid at %0d with the primitive store in reset",
+             quads_accepted, quad_valid_in_reset, setup_valid_in_reset);
+    if (quad_valid_in_reset == 0 || setup_valid_in_reset == 0) begin
+      fail("valid was never high while the logic behind the port was in reset");
+    end
+  endtask
+
   // program
   initial begin
     for (int port = 0; port < 4; port++) begin
@@ -2503,6 +3214,7 @@ module viu_tb;
       prim_written[id] = 1'b0;
       prim_closed[id] = 1'b0;
       prim_release_cycle[id] = -1;
+      show_pixels[id] = '0;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2561,6 +3273,22 @@ module viu_tb;
       "modes": begin
         watchdog_cycles = 20000;
         run_modes();
+      end
+      "subnormal_edge": begin
+        watchdog_cycles = 10000;
+        run_subnormal_edge();
+      end
+      "fabric_reset_write": begin
+        watchdog_cycles = 150000;
+        run_fabric_reset_write();
+      end
+      "core_reset_short": begin
+        watchdog_cycles = 60000;
+        run_core_reset_short();
+      end
+      "reset_ready": begin
+        watchdog_cycles = 20000;
+        run_reset_ready();
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));

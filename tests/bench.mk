@@ -5,19 +5,8 @@ BENCH_MODELS = $(sort $(wildcard models/*.sv))
 BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) tb/viu_ref_pkg.sv tb/viu_tb.sv
 BENCH_PERIOD ?= 1.0
 
-# one plusargs entry a run, as in designs/viu_top.json
-BENCH_RUNS = "+test=workload" \
-	"+test=random +seed=1" \
-	"+test=backpressure +seed=2" \
-	"+test=conflicts" \
-	"+test=core_reset" \
-	"+test=fabric_reset" \
-	"+test=ahb" \
-	"+test=core_reset_ahb" \
-	"+test=slivers" \
-	"+test=reuse" \
-	"+test=modes" \
-	"+test=random +seed=3"
+# the runs of designs/viu_top.json, one plusargs entry each
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(chr(34) + run + chr(34) for run in json.load(open('designs/viu_top.json'))['bench']['plusargs']))")
 
 .PHONY: bench bench-build
 

@@ -86,6 +86,19 @@ budget $fabric 1100 [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] 
 # hclk: scan chain 11, which holds the AHB slave's flops
 budget $fabric 500 [get_ports {scan_in[11]}] [get_ports {scan_out[11]}]
 
+# The scan ports carry data only in shift. In func, scan_en is low, so a scan input
+# reaches only SI pins that the flops do not select, and the RTL ties every scan output
+# low, so equivalence leaves them out. Their setup is timed in shift alone, and hold
+# stays timed in both modes.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
+# a scan output has paths only once the chains are stitched after placement
+if {$mode eq "func" && [llength [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only]]} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 
 # rst_n is asynchronous at the pin and enters through a two-flop synchronizer. Its
 # delay counts from the clock edge at the pin, since the bound below ignores clock

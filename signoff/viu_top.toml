@@ -55,7 +55,7 @@ reason = "request and acknowledge of the four-phase handshake, perf_enable and t
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.core_index_q", "u_ahb.core_wdata_q", "u_ahb.core_write_q"]
-reason = "address, write data and direction of a core-register access, held from before the request rises until the acknowledge is seen"
+reason = "address, write data and direction of a core-register access, loaded in the hclk cycle that raises the request and held until the acknowledge is seen; the core reads them only after the request has passed its two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -29,26 +29,37 @@ proc chain_head {port} {
   error "no scan flop behind $port"
 }
 
-# the input pin that carries the last flop's output on to a scan output port
+# The input pin that carries the last flop's output on to a scan output port: the
+# first pin, going back from the port, on a net that also feeds other logic, or
+# else the pin on the flop's own output net. Moving any pin further back would take
+# functional loads along with the chain.
 proc chain_tail {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set tail ""
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set driver [net_driver [$bterm getNet]]
+  if {$driver eq "NULL" || [pass_cell $driver] eq ""} {
+    error "no buffer at $port"
+  }
+  set tail [lindex [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
   for {set depth 0} {$depth < 32} {incr depth} {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq ""} break
-    if {[$driver findITerm SI] ne "NULL"} {
+    set net [$tail getNet]
+    set sinks [expr {[$net getBTermCount] + [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]}]
+    set driver [net_driver $net]
+    if {$sinks != 1 || $driver eq "NULL" || [$driver findITerm SI] ne "NULL"} {
       return $tail
     }
     if {[pass_cell $driver] eq ""} break
     set tail [lindex [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
-    set net [$tail getNet]
   }
   error "no scan flop ahead of $port"
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
 }
 
 # The tree's leaves in a serpentine of their centres, and the flops of each leaf

@@ -3,6 +3,14 @@ set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/report.tcl
 
+# Last repairs on extracted parasitics, each round routed again, by the router's own
+# step (ROUTED_REPAIR). The loop keeps its margin while they run, and the fill goes in
+# behind them, so that it takes no room that a repair needs.
+source $::env(ROUTED_REPAIR)
+filler_placement $fill_masters
+global_connect
+check_placement
+
 # the database and the DEF go out ahead of extraction, which drops the router's patches
 write_db $results/6_final.odb
 write_def $results/6_final.def

@@ -134,7 +134,9 @@ foreach name [dict keys $hub_names] {
   set hub_area [expr {$hub_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set hub_bottom [expr {$cluster_y + ceil(($cluster_height + $hub_clearance) / $row_height) * $row_height}]
-set hub_top $inner_y
+# the hub stops short of the core's edge under the notch, where the router found no
+# room left at the inner corner
+set hub_top [expr {$inner_y - $hub_corner_clearance}]
 set hub_width [expr {ceil($hub_area / $hub_start_density / ($hub_top - $hub_bottom) / $site_width / 2) * 2 * $site_width}]
 set hub_x [expr {$half_width - $hub_width / 2}]
 set region [odb::dbRegion_create $block hub]

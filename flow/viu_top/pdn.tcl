@@ -34,20 +34,24 @@ pdngen
 
 # Rails on a row edge that a cluster shares get no via stack up to the M5 straps
 # there, because its M4 landing breaks the spacing to the cluster's obstruction.
-# The rails are still fed in the channels and through the rows beside them.
+# The stack's M3 and M4 patches go with it, or they would be left floating. The
+# rails are still fed in the channels and through the rows beside them.
 set gap [expr {round(0.03 * $dbu)}]
+set edges [lmap inst [insts_of viu_cluster u_cluster*] {$inst getBBox}]
 set dropped 0
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M2 M3 M4}} continue
+      } elseif {[$box getWireShapeType] ne "DRCFILL" || [[$box getTechLayer] getName] ni {M3 M4}} {
+        continue
       }
-      if {[[$via getBottomLayer] getName] ni {M2 M3 M4}} continue
-      foreach inst [insts_of viu_cluster u_cluster*] {
-        set edge [$inst getBBox]
+      foreach edge $edges {
         if {[$box xMax] + $gap > [$edge xMin] && [$box xMin] - $gap < [$edge xMax] &&
             [$box yMax] + $gap > [$edge yMin] && [$box yMin] - $gap < [$edge yMax]} {
           odb::dbSBox_destroy $box

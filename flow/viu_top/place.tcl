@@ -41,6 +41,10 @@ foreach chain {8 9 10} {
 set part [scan_safe_end [scan_order [scan_flops hclk] $scan_column]]
 puts "scan chain 11: [scan_stitch {scan_in[11]} {scan_out[11]} $part] flops"
 
+# the constraints again, now that the scan outputs have paths
+read_constraints
+add_flow_constraints
+
 # every port meets a buffer of its own
 buffer_ports
 

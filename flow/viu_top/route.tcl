@@ -25,13 +25,13 @@ report_loop 5_2_repaired
 reserve_loop_margin
 write_db $results/5_1_global_route.odb
 
-# decaps and fill go in ahead of the router
-filler_placement $fill_masters
-global_connect
-check_placement
-
 set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 0
+
+# the router can leave a few knots at the edges of the hub; a second call goes on from its wires
+if {[file size $results/reports/route_drc.rpt] > 0} {
+  detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 0
+}
 
 estimate_parasitics -global_routing
 release_loop_margin

@@ -12,6 +12,7 @@ set sram_gap 0.54
 set sram_pin_channel 10.0
 set hub_modules {u_arbiter u_xbar}
 set hub_clearance 4.0
+set hub_corner_clearance 2.16
 set hub_start_density 0.40
 
 # pins by edge

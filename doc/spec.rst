@@ -319,9 +319,13 @@ synchronous reset of the fabric domain, as AMBA requires, so an AHB transfer in 
 All logic uses synchronous resets, because ASAP7 has no scan flop with an asynchronous reset.
 No port accepts a transfer while the logic behind it is in reset. The ready registers of the
 quad and setup ports are therefore reset from one stage earlier in the pipeline than the
-logic behind them, and released in the same cycle as that logic. Ready is low at the first
-edge at which the dispatcher or the primitive store loads its reset values, and a transfer
-taken at the edge before is emptied by the reset like any other held work.
+logic behind them, and released in the same cycle as that logic. Counted from the first
+rising edge of ``clk`` at which ``rst_n`` is low, ``quad_ready`` and ``setup_ready`` are
+cleared at the fourth edge and the dispatcher and the primitive store load their reset
+values at the fifth. A transfer can therefore be taken at the fourth edge at the latest,
+and the reset empties it like any other held work. Counted in the same way from the first
+edge at which ``rst_n`` is high again, the logic leaves reset at the fifth edge, and ready
+rises at that edge if the port has room.
 
 Core reset alone
 ----------------

@@ -195,6 +195,9 @@ module viu_core_regs (
     end
   end
 
+  // a request seen low while the flag is still set must not arm the next one
+  stale_request_armed: assert property (@(posedge clk) disable iff (!rst_n) $rose(seen_low_q) |-> !$past(in_reset_q));
+
   always_ff @(posedge clk) begin
     if (act) begin
       rdata_q <= read_value;

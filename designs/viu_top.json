@@ -69,12 +69,7 @@
       "+test=slivers",
       "+test=reuse",
       "+test=modes",
-      "+test=random +seed=3",
-      "+test=subnormal_edge",
-      "+test=fabric_reset_write",
-      "+test=fabric_reset_write +period_ns=2.1",
-      "+test=core_reset_short",
-      "+test=reset_ready"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

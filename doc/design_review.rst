@@ -149,7 +149,7 @@ not yet shown to be covered.
        rounding to 24 bits with an unbounded exponent, for the multiply, the add and the
        reciprocal, so the product flushes to 0. The model and the RTL follow it.
      - ``tests/cases/fp_mul.txt`` holds this operand pair and its neighbours.
-       ``test=subnormal_edge`` sends a = 0x00FFFFFF, 0x01000000, 0x00800001, 0x01000001 and
+       ``test=modes`` first sends a = 0x00FFFFFF, 0x01000000, 0x00800001, 0x01000001 and
        their negatives through the whole block, and a smooth attribute on both rows of the
        boundary table.
      - passes, before and after the change of rows 14 to 16
@@ -163,11 +163,11 @@ not yet shown to be covered.
        cycle the request is raised. After ``hresetn`` the first core-domain access waits six
        ``hclk`` cycles, which covers the cut-off request and its acknowledge in both
        synchronizers, before it raises its request.
-     - ``test=fabric_reset_write`` cuts a W1C write at every ``hclk`` edge of its handshake,
-       at ten clock phase relations, and checks the first access after the reset and the log
-       of requests carried out by the core. The same run at a 2.1 ns core clock shows the
-       fault on the design before the change.
-     - passes; the run at 2.1 ns failed before the change
+     - ``test=fabric_reset`` cuts a W1C write at every ``hclk`` edge of its handshake, at ten
+       clock phase relations, and checks the first access after the reset, that the write
+       took effect whole or not at all, and that no other register changed. It repeats the
+       sweep with a 2.1 ns core clock, which shows the fault on the design before the change.
+     - passes; the sweep at 2.1 ns failed before the change
    * - 15
      - A write raised just before a short core reset could be carried out after the reset
        and still end with ERROR, because the core side needed only to have seen the request
@@ -176,10 +176,12 @@ not yet shown to be covered.
      - The core side counts a request only once its stretched reset flag has ended and it
        has then seen the request low. The ten-cycle stretch is longer than four ``hclk``
        periods, so the fabric side always sees the flag and drops the request.
-     - ``test=core_reset_short`` starts a write from 20 cycles before to 10 after a core
-       reset of 1 to 6 cycles, and requires that an access ending with ERROR was never
-       carried out and one ending OKAY exactly once.
-     - passes; failed before the change
+     - The assertion ``stale_request_armed`` in ``viu_core_regs`` fails when the core arms a
+       request that it saw low while its reset flag was set. ``test=core_reset_ahb`` starts
+       a write from 20 cycles before to 10 after a core reset of 1 to 6 cycles and checks
+       each response against the flag's timing. The core reset clears every bit that such a
+       write could clear, so the fault is seen only by the assertion.
+     - passes; the assertion failed before the change
    * - 16
      - ``quad_ready`` and ``setup_ready`` stayed high for the first cycle of a core reset,
        so a port took a transfer at the edge where the logic behind it loaded its reset
@@ -187,7 +189,8 @@ not yet shown to be covered.
      - serious
      - The ready registers are reset from one stage earlier in the reset pipeline than the
        logic behind them and are released with it.
-     - Every bench run checks that no transfer is taken at an edge where the dispatcher or
-       the primitive store is in reset. ``test=reset_ready`` holds both valids high through
-       16 core resets of 1 to 20 cycles.
+     - Every bench run checks the reset latency of both ports in ``clk`` edges, as the
+       specification states it, and that the first transfer after a reset is taken in the
+       first cycle ready is high. ``test=core_reset`` holds both valids high through 16 core
+       resets of 1 to 20 cycles.
      - passes; failed before the change

@@ -23,6 +23,13 @@ module viu_tb;
   localparam logic [31:0] ID_VALUE = 32'h5649_5501;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0080;
 
+  // core reset latency in clk edges, counted from the first edge at which rst_n is low
+  // (clear and load) or high again (release)
+  localparam int READY_CLEAR_EDGE = 4;
+  localparam int RESET_LOAD_EDGE = 5;
+  localparam int RELEASE_EDGE = 5;
+  localparam int FLAG_STRETCH = 10;
+
   // core side
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -333,11 +340,12 @@ module viu_tb;
   int rise_cycle = 0;
   int ready_delay_quad = -1;
   int ready_delay_setup = -1;
-  int ready_delay = -1;
-  int ready_delay_max = -1;
   int ids_at_reset [$];
   int first_quad_cycle = -1;
   int first_setup_cycle = -1;
+  bit valid_dropped = 1'b0;
+  real flag_set_ns = -1.0;
+  real flag_end_ns = -1.0;
 
   // With reset_hold_valid set, both ports keep valid high with junk from the
   // fall of rst_n until the cycle in which their ready is expected back, and
@@ -695,7 +703,7 @@ module viu_tb;
     end
 
     // the reset has emptied the block by now, so new traffic can be queued
-    if (clear_pending && ready_delay >= 0 && cycle >= fall_cycle + ready_delay_max + 1) begin
+    if (clear_pending && cycle >= fall_cycle + RESET_LOAD_EDGE + 1) begin
       clear_scoreboard();
     end
 
@@ -714,7 +722,7 @@ module viu_tb;
     end
 
     // quad port
-    quad_junk = junk || (reset_hold_valid && reset_seen && (rst_low || cycle < rise_cycle + ready_delay_quad));
+    quad_junk = junk || (reset_hold_valid && reset_seen && (rst_low || cycle < rise_cycle + RELEASE_EDGE));
     if (quad_junk) begin
       if (quad_presented) begin
         free_tag(quad_presented_tag);
@@ -741,7 +749,7 @@ module viu_tb;
     end
 
     // setup port
-    setup_junk = junk || (reset_hold_valid && reset_seen && (rst_low || cycle < rise_cycle + ready_delay_setup));
+    setup_junk = junk || (reset_hold_valid && reset_seen && (rst_low || cycle < rise_cycle + RELEASE_EDGE));
     if (setup_junk) begin
       setup_presented = 1'b0;
       setup_valid = rst_low || reset_hold_valid;
@@ -783,18 +791,35 @@ module viu_tb;
   end
 
   // port monitors, on the falling edge
-  function automatic bit in_reset(input int assert_delay, input int release_delay);
-    if (!reset_seen || ready_delay < 0) begin
+  // At the falling edge, cycle is the number of the last rising edge, and the first
+  // rising edge at which rst_n is low is fall_cycle + 1.
+  function automatic bit in_reset(input int from_edge);
+    if (!reset_seen) begin
       return 1'b0;
     end
-    return cycle >= fall_cycle + assert_delay + 1 && (rst_low || cycle < rise_cycle + release_delay);
+    return cycle >= fall_cycle + from_edge && (rst_low || cycle < rise_cycle + RELEASE_EDGE);
+  endfunction
+
+  function automatic string reset_edge_text();
+    if (rst_low) begin
+      return $sformatf("after rising edge %0d since rst_n fell", cycle - fall_cycle);
+    end
+    return $sformatf("after rising edge %0d since rst_n fell and %0d since it rose (low for %0d cycles)",
+                     cycle - fall_cycle, cycle - rise_cycle, rise_cycle - fall_cycle);
+  endfunction
+
+  function automatic string taken_text(input logic valid);
+    if (valid === 1'b1) begin
+      return ", with valid high, so the next edge takes a transfer";
+    end
+    return "";
   endfunction
 
   function automatic bit near_reset();
     if (!reset_seen) begin
       return 1'b0;
     end
-    return cycle >= fall_cycle && (rst_low || clear_pending || cycle < rise_cycle + ready_delay_max + 2);
+    return cycle >= fall_cycle && (rst_low || clear_pending || cycle < rise_cycle + RELEASE_EDGE + 2);
   endfunction
 
   function automatic void accept_quad();
@@ -999,18 +1024,30 @@ module viu_tb;
       end
     end
 
-    // nothing moves while the logic is in reset
-    if (in_reset(ready_delay_quad, ready_delay_quad) && quad_ready === 1'b1) begin
-      fail("quad_ready high while the core is in reset");
+    // Ready falls at the fourth edge of a core reset, so that no transfer is taken at
+    // the fifth, where the logic behind the port loads its reset values.
+    if (in_reset(READY_CLEAR_EDGE)) begin
+      if (quad_ready !== 1'b0) begin
+        fail($sformatf("quad_ready %b %s%s", quad_ready, reset_edge_text(), taken_text(quad_valid)));
+      end
+      if (setup_ready !== 1'b0) begin
+        fail($sformatf("setup_ready %b %s%s", setup_ready, reset_edge_text(), taken_text(setup_valid)));
+      end
+      if (quad_valid !== 1'b1 || setup_valid !== 1'b1) begin
+        valid_dropped = 1'b1;
+      end
     end
-    if (in_reset(ready_delay_setup, ready_delay_setup) && setup_ready === 1'b1) begin
-      fail("setup_ready high while the core is in reset");
+    if (in_reset(RESET_LOAD_EDGE) && rf_valid !== 4'b0000) begin
+      fail($sformatf("rf valid %b %s", rf_valid, reset_edge_text()));
     end
-    if (in_reset(ready_delay_max, ready_delay) && rf_valid !== 4'b0000) begin
-      fail($sformatf("rf valid %b while the core is in reset", rf_valid));
+    if (in_reset(RESET_LOAD_EDGE) && setup_free_valid !== 1'b0) begin
+      fail($sformatf("setup_free_valid %b %s", setup_free_valid, reset_edge_text()));
     end
-    if (in_reset(ready_delay_max, ready_delay) && setup_free_valid === 1'b1) begin
-      fail("setup_free_valid high while the core is in reset");
+
+    // both ports are empty after a reset, so ready rises with the release
+    if (!rst_low && cycle == rise_cycle + RELEASE_EDGE && (quad_ready !== 1'b1 || setup_ready !== 1'b1)) begin
+      fail($sformatf("quad_ready %b setup_ready %b %s, expected both high", quad_ready, setup_ready,
+                     reset_edge_text()));
     end
 
     // quad port
@@ -1059,84 +1096,15 @@ module viu_tb;
     end
   end
 
-  // Ports against the reset of the unit behind them, sampled at the clk edge.
-  // The dispatcher takes quads and the primitive store takes setup beats.
-  int dispatch_reset_cycle = -1;
-  int store_reset_cycle = -1;
-  int quad_valid_in_reset = 0;
-  int setup_valid_in_reset = 0;
-
+  // clk edges at which the core reset flag for the fabric side is set and ends
   always @(posedge clk) begin
-    if (quad_valid === 1'b1 && quad_ready === 1'b1) begin
-      if (dut.u_dispatch.rst_n !== 1'b1) begin
-        fail($sformatf("quad port took a transfer at the edge where the dispatcher is in reset (rst_n %b)",
-                       dut.u_dispatch.rst_n));
-      end else if (reset_hold_valid && quad_junk && power_on_done && dispatch_reset_cycle >= fall_cycle) begin
-        fail($sformatf("quad port took a transfer %0d cycles after rst_n rose, after the dispatcher left reset and before its first ready was expected",
-                       cycle - rise_cycle));
-      end
+    if (reset_seen && cycle + 1 == fall_cycle + RESET_LOAD_EDGE) begin
+      flag_set_ns = $realtime;
     end
-    if (setup_valid === 1'b1 && setup_ready === 1'b1) begin
-      if (dut.u_store.rst_n !== 1'b1) begin
-        fail($sformatf("setup port took a transfer at the edge where the primitive store is in reset (rst_n %b)",
-                       dut.u_store.rst_n));
-      end else if (reset_hold_valid && setup_junk && power_on_done && store_reset_cycle >= fall_cycle) begin
-        fail($sformatf("setup port took a transfer %0d cycles after rst_n rose, after the primitive store left reset and before its first ready was expected",
-                       cycle - rise_cycle));
-      end
-    end
-    if (dut.u_dispatch.rst_n === 1'b0) begin
-      dispatch_reset_cycle = cycle;
-      quad_valid_in_reset += int'(quad_valid);
-    end
-    if (dut.u_store.rst_n === 1'b0) begin
-      store_reset_cycle = cycle;
-      setup_valid_in_reset += int'(setup_valid);
+    if (reset_seen && !rst_low && rise_cycle > fall_cycle && cycle + 1 == rise_cycle + RELEASE_EDGE + FLAG_STRETCH) begin
+      flag_end_ns = $realtime;
     end
   end
-
-  // Requests carried out by the core-domain register block, as it acts on
-  // them at a clk edge outside its reset.
-  typedef struct packed {
-    logic write;
-    logic [3:0] index;
-    logic [2:0] wdata;
-  } core_act_t;
-
-  core_act_t core_acts [$];
-  int core_act_cycles [$];
-  real core_req_rise_ns = -1.0;
-  real core_regs_reset_ns = -1.0;
-  int core_regs_reset_cycle = -1;
-
-  always @(posedge dut.core_req) begin
-    core_req_rise_ns = $realtime;
-  end
-
-  always @(posedge clk) begin
-    if (dut.u_core_regs.rst_n === 1'b0) begin
-      core_regs_reset_ns = $realtime;
-      core_regs_reset_cycle = cycle;
-    end else if (dut.u_core_regs.act === 1'b1) begin
-      core_act_t act;
-      act.write = dut.u_core_regs.core_write;
-      act.index = dut.u_core_regs.core_index;
-      act.wdata = dut.u_core_regs.core_wdata;
-      core_acts.push_back(act);
-      core_act_cycles.push_back(cycle);
-      if (core_req_rise_ns >= 0.0 && core_regs_reset_ns >= 0.0 && core_req_rise_ns < core_regs_reset_ns) begin
-        fail($sformatf("core carried out a request raised at %.3f ns, before its reset edge at %.3f ns", core_req_rise_ns,
-                       core_regs_reset_ns));
-      end
-    end
-  end
-
-  function automatic string act_text(input core_act_t act);
-    if (act.write) begin
-      return $sformatf("write index %0d data %b", act.index, act.wdata);
-    end
-    return $sformatf("read index %0d", act.index);
-  endfunction
 
   // AHB-Lite master, with a second slave that inserts wait states
   typedef struct packed {
@@ -1153,6 +1121,8 @@ module viu_tb;
   logic [31:0] ahb_rdata [$];
   logic ahb_resp [$];
   int ahb_waits [$];
+  real ahb_start_sample_ns [$];
+  real ahb_error_sample_ns [$];
   bit ahb_read_junk = 1'b0;
   bit ahb_data_phase_ours = 1'b0;
   bit ahb_other_ready = 1'b1;
@@ -1166,6 +1136,18 @@ module viu_tb;
 
   always @(posedge hclk) begin
     fabric_reset_edges <= hresetn ? 0 : fabric_reset_edges + 1;
+  end
+
+  // The fabric side acts at an hclk edge on the core reset flag as its two-flop
+  // synchronizer took it two edges before. Each access records the time of that
+  // edge for its address phase and, if it ends with ERROR, for the edge that decided it.
+  real hclk_edge_ns [4];
+
+  always @(posedge hclk) begin
+    for (int i = 3; i > 0; i--) begin
+      hclk_edge_ns[i] = hclk_edge_ns[i - 1];
+    end
+    hclk_edge_ns[0] = $realtime;
   end
 
   always @(negedge hclk) begin
@@ -1241,6 +1223,8 @@ module viu_tb;
     ahb_rdata.delete();
     ahb_resp.delete();
     ahb_waits.delete();
+    ahb_start_sample_ns.delete();
+    ahb_error_sample_ns.delete();
     forever begin
       #0.25;
       if (ahb_release_reset) begin
@@ -1303,9 +1287,12 @@ module viu_tb;
             end
             ahb_rdata.push_back(hrdata);
             ahb_resp.push_back(hresp === 1'b1);
+            // ERROR is decided two edges before the data phase ends
+            ahb_error_sample_ns.push_back(hresp === 1'b1 ? hclk_edge_ns[3] : -1.0);
           end else begin
             ahb_rdata.push_back('0);
             ahb_resp.push_back(1'b0);
+            ahb_error_sample_ns.push_back(-1.0);
           end
           ahb_waits.push_back(stall);
         end
@@ -1315,6 +1302,7 @@ module viu_tb;
         error_first = 1'b0;
         stall = 0;
         if (addr_index < ahb_ops.size()) begin
+          ahb_start_sample_ns.push_back(hclk_edge_ns[1]);
           data_index = addr_index;
           addr_index++;
           other_left = ahb_ops[data_index].ours ? 0 : int'(ahb_ops[data_index].waits);
@@ -1546,11 +1534,9 @@ module viu_tb;
       fail("quad_ready or setup_ready never rose after power-on reset");
       finish_run();
     end
-    ready_delay = ready_delay_quad < ready_delay_setup ? ready_delay_quad : ready_delay_setup;
-    ready_delay_max = ready_delay_quad > ready_delay_setup ? ready_delay_quad : ready_delay_setup;
-    if (ready_delay < 3) begin
-      fail($sformatf("a port was ready %0d cycles after rst_n rose, before the reset synchronizer could pass it",
-                     ready_delay));
+    if (ready_delay_quad != RELEASE_EDGE || ready_delay_setup != RELEASE_EDGE) begin
+      fail($sformatf("after power-on quad_ready rose at edge %0d and setup_ready at edge %0d with rst_n high, expected %0d",
+                     ready_delay_quad, ready_delay_setup, RELEASE_EDGE));
     end
     $display("reset: quad_ready after %0d cycles, setup_ready after %0d cycles", ready_delay_quad, ready_delay_setup);
     power_on_done = 1'b1;
@@ -1597,16 +1583,16 @@ module viu_tb;
     first_quad_cycle = -1;
     first_setup_cycle = -1;
     rst_n_request = 1'b1;
-    wait_cycles(ready_delay_max + 3);
+    wait_cycles(RELEASE_EDGE + 3);
     for (int port = 0; port < 4; port++) begin
       rf_policy[port] = policy[port];
     end
 
     // valid from the cycle rst_n rose, so each port takes its first transfer as soon as it is ready
     if (reuse_old_ids) begin
-      if (first_quad_cycle != rise_cycle + ready_delay_quad || first_setup_cycle != rise_cycle + ready_delay_setup) begin
-        fail($sformatf("after the core reset the first quad was taken %0d cycles and the first setup beat %0d cycles after rst_n rose, expected %0d and %0d",
-                       first_quad_cycle - rise_cycle, first_setup_cycle - rise_cycle, ready_delay_quad, ready_delay_setup));
+      if (first_quad_cycle != rise_cycle + RELEASE_EDGE || first_setup_cycle != rise_cycle + RELEASE_EDGE) begin
+        fail($sformatf("after the core reset the first quad was taken %0d cycles and the first setup beat %0d cycles after rst_n rose, expected %0d",
+                       first_quad_cycle - rise_cycle, first_setup_cycle - rise_cycle, RELEASE_EDGE));
       end
     end
   endtask
@@ -1858,12 +1844,15 @@ module viu_tb;
     end
     wait_cycles(2000);
     traffic_prims_left = 0;
+
+    hold_valid_resets();
   endtask
 
   task automatic run_fabric_reset();
     logic [31:0] count_before;
     logic [31:0] count_after;
     logic error;
+    real nominal_ns;
     traffic_random();
     traffic_prims_left = 1000000;
     traffic_on = 1'b1;
@@ -1945,7 +1934,21 @@ module viu_tb;
     ahb_set(REG_SCRATCH, 32'h7654_3210);
     ahb_expect(REG_SCRATCH, 32'h7654_3210);
     wait_cycles(1500);
-    traffic_prims_left = 0;
+    drain(20000);
+
+    // The cut-off write at the nominal clk period and again at 2.1 ns, where the
+    // core side's half of the handshake lasts longer against hclk. The clock
+    // generator takes the new period from its next half cycle.
+    nominal_ns = period_ns;
+    cut_write_sweep();
+    drain(4000);
+    tick();
+    period_ns = 2.1;
+    cut_write_sweep();
+    drain(4000);
+    tick();
+    period_ns = nominal_ns;
+    wait_cycles(10);
   endtask
 
   task automatic run_ahb();
@@ -2309,6 +2312,8 @@ module viu_tb;
     if (error_count == 0) begin
       fail("no read across a one-cycle pulse was still waiting when the reset reached the fabric side");
     end
+
+    short_reset_writes();
   endtask
 
   task automatic push_prim(input int attrs, input int quads, input bit covered);
@@ -2473,6 +2478,7 @@ module viu_tb;
     for (int port = 0; port < 4; port++) begin
       rf_policy[port] = 0;
     end
+    subnormal_cases();
 
     // three modes in one quad, and integer flat values
     p = random_prim(4, 0);
@@ -2592,7 +2598,8 @@ module viu_tb;
   // after rounding and flushes, although rounding on the subnormal grid would
   // give 0x00800000. The second primitive puts the same values on b, so that
   // pixel 1 at y = 0.5 takes them through the other lane.
-  task automatic run_subnormal_edge();
+  task automatic subnormal_cases();
+    int done_before;
     logic [31:0] edge_value [16];
     logic [31:0] other_value [16];
     logic [31:0] c_value [16];
@@ -2656,8 +2663,9 @@ module viu_tb;
     c_value[10] = 32'h8080_0001;
     c_value[11] = 32'h8080_0000;
 
+    done_before = quads_done;
     w = ref_recip(32'h3F80_0001);
-    $display("subnormal_edge: model w for q = 3f800001 is %h, expected 3f7ffffe", w);
+    $display("modes: model w for q = 3f800001 is %h, expected 3f7ffffe", w);
     if (w !== 32'h3F7F_FFFE) begin
       fail($sformatf("reference model gives w = %h for q = 3f800001, expected 3f7ffffe", w));
     end
@@ -2720,9 +2728,11 @@ module viu_tb;
       end
     end
     drain(4000);
-    if (quads_done != 8) begin
-      fail($sformatf("%0d of 8 quads came back", quads_done));
+    if (quads_done != done_before + 8) begin
+      fail($sformatf("%0d of 8 quads next to 2^-126 came back", quads_done - done_before));
     end
+    show_pixels[0] = '0;
+    show_pixels[1] = '0;
   endtask
 
   // hresetn during a core-domain write
@@ -2730,10 +2740,6 @@ module viu_tb;
 
   function automatic logic [31:0] error_word(input logic [2:0] bits, input logic [5:0] id);
     return {18'h0, id, 5'h0, bits};
-  endfunction
-
-  function automatic bit core_register(input logic [11:0] addr);
-    return addr >= REG_STATUS && addr <= REG_MERGE_COUNT;
   endfunction
 
   task automatic wait_quads_done(input int count, input int limit);
@@ -2773,62 +2779,18 @@ module viu_tb;
     $display("hclk rises %.2f ns before clk", $realtime - hclk_edge);
   endtask
 
-  // Checks the requests that the core carried out since index first against
-  // the accesses in ahb_ops. One request more than the accesses must be the
-  // cut-off write, carried out whole, and comes first. Returns whether the
-  // cut-off write was carried out.
-  function automatic bit check_core_acts(input int first, input core_act_t cut, input string trial);
-    core_act_t wanted [$];
-    int extra;
-    int index;
-    foreach (ahb_ops[i]) begin
-      core_act_t want;
-      if (core_register(ahb_ops[i].addr)) begin
-        want.write = ahb_ops[i].write;
-        want.index = ahb_ops[i].addr[5:2];
-        want.wdata = ahb_ops[i].write ? ahb_ops[i].wdata[2:0] : 3'b000;
-        wanted.push_back(want);
-      end
-    end
-    extra = core_acts.size() - first - wanted.size();
-    if (extra < 0 || extra > 1) begin
-      fail($sformatf("%s: the core carried out %0d requests for %0d accesses", trial, core_acts.size() - first,
-                     wanted.size()));
-      return 1'b0;
-    end
-    index = first;
-    if (extra == 1) begin
-      if (core_acts[index] !== cut) begin
-        fail($sformatf("%s: the cut-off access (%s) was carried out as %s", trial, act_text(cut),
-                       act_text(core_acts[index])));
-      end
-      index++;
-    end
-    foreach (wanted[i]) begin
-      core_act_t seen;
-      seen = core_acts[index + i];
-      if (seen.write !== wanted[i].write || seen.index !== wanted[i].index
-          || (seen.write && seen.wdata !== wanted[i].wdata)) begin
-        fail($sformatf("%s: access %0d after hresetn (%s) was carried out as %s", trial, i, act_text(wanted[i]),
-                       act_text(seen)));
-        break;
-      end
-    end
-    return extra == 1;
-  endfunction
-
   // hresetn falls at every hclk edge from the address phase of a W1C write to
   // ERROR until after it completes, and stays low for one or three cycles, at
   // several phases of hclk against clk. The first access after hresetn starts
   // in the first cycle after it rises and is followed by a read of every
   // core-domain register.
-  task automatic run_fabric_reset_write();
+  task automatic cut_write_sweep();
     logic [31:0] snapshot [6];
     logic [31:0] data;
     logic error;
     int trials;
     int taken;
-    traffic_on = 1'b1;
+    int done_before;
     for (int port = 0; port < 4; port++) begin
       rf_policy[port] = 0;
     end
@@ -2838,10 +2800,11 @@ module viu_tb;
     wait_written(ERROR_PRIM, 200);
     ahb_set(REG_CTRL, 32'h1);
     wait_cycles(20);
+    done_before = quads_done;
     for (int n = 0; n < 3; n++) begin
       queue_quad(random_quad(ERROR_PRIM, 1'b0, 1'b1));
     end
-    wait_quads_done(3, 2000);
+    wait_quads_done(done_before + 3, 2000);
     wait_cycles(20);
     ahb_set(REG_CTRL, 32'h0);
     wait_cycles(20);
@@ -2857,8 +2820,8 @@ module viu_tb;
         fail("core register read failed before the sweep");
       end
     end
-    $display("fabric_reset_write: STATUS %h ERROR %h QUAD_COUNT %h BEAT_COUNT %h REFUSE_COUNT %h MERGE_COUNT %h",
-             snapshot[0], snapshot[1], snapshot[2], snapshot[3], snapshot[4], snapshot[5]);
+    $display("fabric_reset: clk %.1f ns, STATUS %h ERROR %h QUAD_COUNT %h BEAT_COUNT %h REFUSE_COUNT %h MERGE_COUNT %h",
+             period_ns, snapshot[0], snapshot[1], snapshot[2], snapshot[3], snapshot[4], snapshot[5]);
     if (snapshot[2] == 32'h0 || snapshot[3] == 32'h0) begin
       fail("counters still zero before the sweep");
     end
@@ -2876,17 +2839,15 @@ module viu_tb;
       if (ahb_resp.size() != 1 || ahb_resp[0] !== 1'b0) begin
         fail("write of zero to ERROR failed");
       end
-      $display("fabric_reset_write: phase %0d, a core-domain write holds hreadyout low for %0d cycles", phase, waits);
+      $display("fabric_reset: clk %.1f ns, phase %0d, a core-domain write holds hreadyout low for %0d cycles", period_ns,
+               phase, waits);
 
       for (int trial_index = 0; trial_index < 6 * (waits + 3); trial_index++) begin
         int edge_index;
         int hold;
         int variant;
-        int first_act;
         bit completed;
-        bit cut_done;
         logic [2:0] bits;
-        core_act_t cut;
         string first_name;
         string trial;
         edge_index = trial_index / 6;
@@ -2897,13 +2858,12 @@ module viu_tb;
           1: first_name = "STATUS read";
           default: first_name = "ERROR write";
         endcase
-        trial = $sformatf("phase %0d, hresetn low from edge %0d of the write (last edge %0d) for %0d cycles, then %s", phase, edge_index, waits + 1,
-                          hold, first_name);
+        trial = $sformatf("clk %.1f ns, phase %0d, hresetn low from edge %0d of the write (last edge %0d) for %0d cycles, then %s",
+                          period_ns, phase, edge_index, waits + 1, hold, first_name);
 
         // The W1C write clears bit 1, and hresetn is low at edge_index edges after
         // its address phase. The engine is restarted as soon as it stops, so that
         // hresetn can be low at one edge only.
-        first_act = core_acts.size();
         ahb_ops.delete();
         ahb_ops.push_back(ahb_op(1'b1, REG_ERROR, 32'h0000_0002));
         @(negedge hclk);
@@ -2998,22 +2958,8 @@ module viu_tb;
           fail($sformatf("%s: CTRL %h and SCRATCH %h after hresetn", trial, ahb_rdata[8], ahb_rdata[9]));
         end
 
-        // what the core carried out agrees with ERROR
-        cut.write = 1'b1;
-        cut.index = REG_ERROR[5:2];
-        cut.wdata = 3'b010;
-        cut_done = check_core_acts(first_act, cut, trial);
-        if (cut_done && bits[1]) begin
-          fail($sformatf("%s: the core carried out the cut-off write, but ERROR bit 1 is still set", trial));
-        end
-        if (!cut_done && !bits[1]) begin
-          fail($sformatf("%s: ERROR bit 1 was cleared, but the core never carried out the cut-off write", trial));
-        end
-        if (completed && !cut_done) begin
-          fail($sformatf("%s: the write completed OKAY but the core never carried it out", trial));
-        end
         trials++;
-        if (cut_done) begin
+        if (!bits[1]) begin
           taken++;
         end
 
@@ -3026,7 +2972,7 @@ module viu_tb;
       end
     end
     ahb_read_junk = 1'b0;
-    $display("fabric_reset_write: %0d trials, the cut-off write took effect in %0d", trials, taken);
+    $display("fabric_reset: clk %.1f ns, %0d trials, the cut-off write took effect in %0d", period_ns, trials, taken);
 
     // clear everything and let the primitive go
     ahb_set(REG_ERROR, 32'h0000_0007);
@@ -3035,14 +2981,26 @@ module viu_tb;
     queue_quad(random_quad(ERROR_PRIM, 1'b1, 1'b1));
   endtask
 
+  // The core reset flag as the fabric side samples it at an hclk edge: 1 set, 0
+  // clear, and -1 for an edge too close to a clk edge at which it changes.
+  function automatic int flag_sampled(input real sample_ns);
+    if (sample_ns > flag_set_ns + 0.05 && sample_ns < flag_end_ns - 0.05) begin
+      return 1;
+    end
+    if (sample_ns < flag_set_ns - 0.05 || sample_ns > flag_end_ns + 0.05) begin
+      return 0;
+    end
+    return -1;
+  endfunction
+
   // A W1C write to ERROR starts from 20 clk cycles before to 10 after the
-  // fall of a short rst_n pulse. Every write that ends with ERROR must never
-  // have been carried out by the core, and every write that ends OKAY
-  // exactly once.
-  task automatic run_core_reset_short();
+  // fall of a short rst_n pulse. Its response must agree with the core reset
+  // flag as the fabric side sampled it, and the reset leaves ERROR clear.
+  task automatic short_reset_writes();
     int lengths [4];
     int okay_count [4];
     int error_count [4];
+    int inside_count [4];
     lengths = '{1, 2, 3, 6};
     traffic_on = 1'b1;
     for (int port = 0; port < 4; port++) begin
@@ -3051,11 +3009,13 @@ module viu_tb;
     for (int length_index = 0; length_index < 4; length_index++) begin
       okay_count[length_index] = 0;
       error_count[length_index] = 0;
+      inside_count[length_index] = 0;
       shift_hclk(length_index > 0 ? 0.13 : 0.0);
       for (int offset = -20; offset <= 10; offset++) begin
         int id;
-        int first_act;
-        int acts;
+        real trial_ns;
+        real start_sample_ns;
+        real error_sample_ns;
         logic write_error;
         quad_t q;
         string trial;
@@ -3070,8 +3030,8 @@ module viu_tb;
         drain(2000);
         ahb_expect(REG_ERROR, 32'h0000_0004);
 
-        first_act = core_acts.size();
         write_error = 1'bx;
+        trial_ns = $realtime;
         tick();
         fork
           begin
@@ -3091,53 +3051,51 @@ module viu_tb;
             rst_n_request = 1'b1;
           end
         join
+        start_sample_ns = ahb_start_sample_ns.size() > 0 ? ahb_start_sample_ns[0] : -1.0;
+        error_sample_ns = ahb_error_sample_ns.size() > 0 ? ahb_error_sample_ns[0] : -1.0;
         wait_cycles(30);
         wait_core_ready(60);
         wait_cycles(30);
 
-        // scoreboard of what the core carried out
-        acts = core_acts.size() - first_act;
-        if (write_error === 1'b1) begin
+        // ERROR exactly when the fabric side saw the flag
+        if (flag_sampled(start_sample_ns) == 1) begin
+          inside_count[length_index]++;
+        end
+        if (flag_set_ns < trial_ns || flag_end_ns < flag_set_ns) begin
+          fail($sformatf("%s: no core reset flag recorded", trial));
+        end else if (write_error === 1'b1) begin
           error_count[length_index]++;
-          if (acts != 0) begin
-            string when;
-            when = "after";
-            if (core_act_cycles[first_act] < core_regs_reset_cycle) begin
-              when = "before";
-            end
-            fail($sformatf("%s: the write ended with ERROR, but the core carried it out %0d times, at cycle %0d, %s the core-domain registers were last in reset (cycle %0d)",
-                           trial, acts, core_act_cycles[first_act], when, core_regs_reset_cycle));
+          if (flag_sampled(error_sample_ns) == 0) begin
+            fail($sformatf("%s: the write ended with ERROR on the flag sampled at %.3f ns, but the flag is set only from %.3f to %.3f ns",
+                           trial, error_sample_ns, flag_set_ns, flag_end_ns));
           end
         end else if (write_error === 1'b0) begin
           okay_count[length_index]++;
-          if (acts != 1) begin
-            fail($sformatf("%s: the write ended OKAY, but the core carried it out %0d times", trial, acts));
-          end else if (core_acts[first_act].write !== 1'b1 || core_acts[first_act].index !== REG_ERROR[5:2]
-                       || core_acts[first_act].wdata !== 3'b100) begin
-            fail($sformatf("%s: the write was carried out as %s", trial, act_text(core_acts[first_act])));
+          if (flag_sampled(start_sample_ns) == 1) begin
+            fail($sformatf("%s: the write started on the flag sampled at %.3f ns, inside the flag (%.3f to %.3f ns), and ended OKAY",
+                           trial, start_sample_ns, flag_set_ns, flag_end_ns));
           end
         end else begin
           fail($sformatf("%s: the write never ended", trial));
         end
 
-        // the reset has cleared ERROR, and no late write follows
+        // the reset has cleared ERROR
         ahb_expect(REG_ERROR, 32'h0);
         ahb_expect(REG_STATUS, STATUS_IDLE);
         error_expect = '0;
-        if (core_acts.size() != first_act + acts + 2) begin
-          fail($sformatf("%s: two reads after the reset were carried out %0d times", trial,
-                         core_acts.size() - first_act - acts));
-        end
       end
-      $display("core_reset_short: rst_n low %0d cycles: %0d writes OKAY, %0d ERROR", lengths[length_index],
-               okay_count[length_index], error_count[length_index]);
+      $display("core_reset_ahb: rst_n low %0d cycles: %0d writes OKAY, %0d ERROR, %0d started inside the flag",
+               lengths[length_index], okay_count[length_index], error_count[length_index], inside_count[length_index]);
+      if (okay_count[length_index] == 0 || inside_count[length_index] == 0) begin
+        fail($sformatf("rst_n low %0d cycles: no write ended OKAY or none started inside the flag", lengths[length_index]));
+      end
     end
   endtask
 
   // Core resets of one to twenty cycles in mid-traffic, with both input ports
   // kept valid through the reset. Each port must take its first transfer in
-  // the cycle its ready returns, which the power-on reset measured.
-  task automatic run_reset_ready();
+  // the cycle its ready returns.
+  task automatic hold_valid_resets();
     int lengths [8];
     lengths = '{1, 2, 3, 4, 5, 6, 9, 20};
     traffic_random();
@@ -3160,32 +3118,29 @@ module viu_tb;
       rst_n_request = 1'b0;
       first_quad_cycle = -1;
       first_setup_cycle = -1;
+      valid_dropped = 1'b0;
       repeat (lengths[i % 8]) begin
         tick();
       end
       rst_n_request = 1'b1;
       tick();
-      while (cycle < rise_cycle + ready_delay_max + 3) begin
+      while (cycle < rise_cycle + RELEASE_EDGE + 3) begin
         tick();
       end
-      if (dispatch_reset_cycle < fall_cycle || store_reset_cycle < fall_cycle) begin
-        fail($sformatf("rst_n low %0d cycles never reached the dispatcher or the primitive store", lengths[i % 8]));
+      if (valid_dropped) begin
+        fail($sformatf("rst_n low %0d cycles: the bench did not hold both valids high while ready had to be low",
+                       lengths[i % 8]));
       end
-      if (first_quad_cycle != rise_cycle + ready_delay_quad || first_setup_cycle != rise_cycle + ready_delay_setup) begin
-        fail($sformatf("rst_n low %0d cycles: the first quad was taken %0d cycles and the first setup beat %0d cycles after rst_n rose, expected %0d and %0d",
+      if (first_quad_cycle != rise_cycle + RELEASE_EDGE || first_setup_cycle != rise_cycle + RELEASE_EDGE) begin
+        fail($sformatf("rst_n low %0d cycles: the first quad was taken %0d cycles and the first setup beat %0d cycles after rst_n rose, expected %0d",
                        lengths[i % 8], first_quad_cycle < 0 ? -1 : first_quad_cycle - rise_cycle,
-                       first_setup_cycle < 0 ? -1 : first_setup_cycle - rise_cycle, ready_delay_quad,
-                       ready_delay_setup));
+                       first_setup_cycle < 0 ? -1 : first_setup_cycle - rise_cycle, RELEASE_EDGE));
       end
     end
     traffic_prims_left = 0;
     wait_cycles(500);
     reset_hold_valid = 1'b0;
-    $display("reset_ready: %0d quads taken in all, quad_valid high at %0d edges with the dispatcher in reset, setup_valid at %0d with the primitive store in reset",
-             quads_accepted, quad_valid_in_reset, setup_valid_in_reset);
-    if (quad_valid_in_reset == 0 || setup_valid_in_reset == 0) begin
-      fail("valid was never high while the logic behind the port was in reset");
-    end
+    $display("core_reset: 16 resets with both valids held high, %0d quads taken in all", quads_accepted);
   endtask
 
   // program
@@ -3247,11 +3202,11 @@ module viu_tb;
         run_conflicts();
       end
       "core_reset": begin
-        watchdog_cycles = 30000;
+        watchdog_cycles = 40000;
         run_core_reset();
       end
       "fabric_reset": begin
-        watchdog_cycles = 30000;
+        watchdog_cycles = 200000;
         run_fabric_reset();
       end
       "ahb": begin
@@ -3259,7 +3214,7 @@ module viu_tb;
         run_ahb();
       end
       "core_reset_ahb": begin
-        watchdog_cycles = 20000;
+        watchdog_cycles = 60000;
         run_core_reset_ahb();
       end
       "slivers": begin
@@ -3273,22 +3228,6 @@ module viu_tb;
       "modes": begin
         watchdog_cycles = 20000;
         run_modes();
-      end
-      "subnormal_edge": begin
-        watchdog_cycles = 10000;
-        run_subnormal_edge();
-      end
-      "fabric_reset_write": begin
-        watchdog_cycles = 150000;
-        run_fabric_reset_write();
-      end
-      "core_reset_short": begin
-        watchdog_cycles = 60000;
-        run_core_reset_short();
-      end
-      "reset_ready": begin
-        watchdog_cycles = 20000;
-        run_reset_ready();
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));

@@ -15,10 +15,13 @@ viu_cluster, sign-off 1    56bf53e  sign-off      +10.8     0         +7.9     n
 viu_top, trial, stand-ins  fc98757  placement     -218      -15,500   +21.8    0        n/r   n/r
 viu_top, route 1, placed   1a28c26  placement     0         0         n/r      n/r      n/r   n/r
 viu_top, route 1           1a28c26  sign-off      -0.4      -0.4      -11.4    157      0     n/r
+viu_top, route 2           34a6e68  sign-off      +4.2      0         -2.0     88       0     8,100.4
 ========================== ======== ============= ========= ========= ======== ======== ===== ===========
 
 n/r: not recorded in that run. Records: first_synthesis.rst (cell counts and the lane count),
-viu_cluster_signoff1.rst, viu_top_route1.rst. The trial top ran on stand-in
-cluster views made from the cluster's placed database, before its own views existed. Route
-1's WNS is the flow's final figure, its hold the sign-off's worst (shift mode, FF), and its
-overflow the global router's before its incremental passes cleared it.
+viu_cluster_signoff1.rst, viu_top_route1.rst, viu_top_route2.rst. The trial top ran on stand-in
+cluster views made from the cluster's placed database, before its own views existed. Route 1's
+WNS is the flow's final figure, its hold the sign-off's worst (shift mode, FF), and its
+overflow the global router's before its incremental passes cleared it. Route 2's WNS is the
+flow's final figure after the routed repair, its hold the sign-off's (func and shift, FF), and
+its area the sign-off's cell area.

@@ -86,15 +86,10 @@ budget $fabric 1100 [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] 
 # hclk: scan chain 11, which holds the AHB slave's flops
 budget $fabric 500 [get_ports {scan_in[11]}] [get_ports {scan_out[11]}]
 
-# The scan ports carry data only in shift. In func, scan_en is low, so a scan input
-# reaches only SI pins that the flops do not select, and the RTL ties every scan output
-# low, so equivalence leaves them out. Their setup is timed in shift alone, and hold
-# stays timed in both modes.
-if {$mode eq "func"} {
-  set_false_path -setup -from [get_ports {scan_in[*]}]
-}
-
-# a scan output has paths only once the chains are stitched after placement
+# The scan outputs carry data only in shift. The RTL ties them low, so equivalence
+# leaves them out, and in func the last flop of a chain drives one only as a side
+# effect. Their setup is timed in shift alone, and hold stays timed in both modes. A
+# scan output has paths only once the chains are stitched after placement.
 if {$mode eq "func" && [llength [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only]]} {
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }

@@ -9,6 +9,53 @@ file mkdir $results/views
 write_timing_model -corner $::env(VIEW_CORNER) -library_name ${level}_$::env(VIEW_CORNER) \
   $results/views/${level}_$::env(VIEW_CORNER).lib
 
+# An obstruction that repeats a pin's own shape, left by the block's wire on that pin,
+# would stand in the way of the wire that the parent brings to the pin, so it goes.
+proc drop_pin_obstructions {file} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set pins {}
+  set section ""
+  set layer ""
+  foreach line $lines {
+    set words [string map {";" ""} [string trim $line]]
+    switch -glob -- $words {
+      "PIN *" { set section pin }
+      "OBS" { set section obs }
+      "LAYER *" { set layer [lindex $words 1] }
+      "RECT *" {
+        if {$section eq "pin"} {
+          lappend pins [list $layer {*}[lrange $words 1 4]]
+        }
+      }
+    }
+  }
+  set kept {}
+  set section ""
+  set dropped 0
+  foreach line $lines {
+    set words [string map {";" ""} [string trim $line]]
+    switch -glob -- $words {
+      "PIN *" { set section pin }
+      "OBS" { set section obs }
+      "LAYER *" { set layer [lindex $words 1] }
+      "RECT *" {
+        if {$section eq "obs" && [list $layer {*}[lrange $words 1 4]] in $pins} {
+          incr dropped
+          continue
+        }
+      }
+    }
+    lappend kept $line
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  puts "obstructions on pin shapes dropped: $dropped"
+}
+
 if {$::env(VIEW_CORNER) eq "slow"} {
   write_abstract_lef $results/views/$level.lef
+  drop_pin_obstructions $results/views/$level.lef
 }

@@ -99,6 +99,15 @@ foreach left [lrange $placed 0 end-1] right [lrange $placed 1 end] {
   cut_rows [[$left getBBox] xMax] [[$left getBBox] yMin] [[$right getBBox] xMin] [[$right getBBox] yMax]
 }
 
+# The rail on a cluster's north or south edge can take no via stack, so it would be
+# fed only from the channels, 109 um away. The rows along those edges stay empty.
+set row_dbu [expr {round($row_height * $dbu)}]
+foreach inst $clusters {
+  set box [$inst getBBox]
+  cut_rows [$box xMin] [expr {[$box yMin] - $row_dbu}] [$box xMax] [$box yMin]
+  cut_rows [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $row_dbu}]
+}
+
 # Hub region under the inner corner of the L, centred on the row so that the loop
 # wires to the two far clusters are alike, and sized for its cells at the starting
 # density. It holds the crossbar and arbiter registers by name, and the loop logic,

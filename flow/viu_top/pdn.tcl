@@ -14,16 +14,23 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pit
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+
+# The port-buffer rows beneath the clusters lie under no mesh stripe, and their straps
+# end at the clusters, so one M8 pair runs along them.
+add_pdn_stripe -grid core -layer M8 -width 0.4 -spacing 0.16 -pitch [microns [[$block getCoreArea] dy]] \
+  -offset 0.04 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# stacked vias above M6 at the platform's default spacing break the via rules
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# Stacked vias above M6 at the platform's default spacing break the via rules, and a
+# landing on M6 or M7 may be at most 0.64 um wide across its layer, so the arrays under
+# the 1.6 um mesh stripes keep to four cuts that way.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # cluster supply pins on M6 run east-west like M8, so the M9 straps drop onto them
 define_pdn_grid -name cluster -voltage_domains CORE -macro -cells viu_cluster
-add_pdn_connect -grid cluster -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid cluster -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
 
 # SRAM rails on M4 meet the M5 straps that cross them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 \

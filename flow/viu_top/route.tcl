@@ -25,12 +25,12 @@ report_loop 5_2_repaired
 reserve_loop_margin
 write_db $results/5_1_global_route.odb
 
-set top_layer [lindex [split $signal_layers -] 1]
-detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 0
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
 
 # the router can leave a few knots at the edges of the hub; a second call goes on from its wires
 if {[file size $results/reports/route_drc.rpt] > 0} {
-  detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 0
+  detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
 }
 
 estimate_parasitics -global_routing

@@ -70,7 +70,7 @@ foreach inst $clusters {
   set x [expr {$x + $cluster_width + $cluster_channel}]
 }
 
-# channels between clusters lose their rows, so that they stay plain wiring channels
+# a piece of row under ten sites is left out, since its end caps would not fit
 proc cut_rows {x0 y0 x1 y1} {
   foreach row [$::block getRows] {
     set box [$row getBBox]
@@ -84,16 +84,18 @@ proc cut_rows {x0 y0 x1 y1} {
     set end [$box xMax]
     odb::dbRow_destroy $row
     set west [expr {($x0 - $x) / $step}]
-    if {$west > 0} {
+    if {$west >= 10} {
       odb::dbRow_create $::block ${name}_west $site $x $y $orient $direction $west $step
     }
     set start [expr {$x + ($x1 - $x + $step - 1) / $step * $step}]
     set east [expr {($end - $start) / $step}]
-    if {$east > 0} {
+    if {$east >= 10} {
       odb::dbRow_create $::block ${name}_east $site $start $y $orient $direction $east $step
     }
   }
 }
+
+# channels between clusters lose their rows, so that they stay plain wiring channels
 set placed [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $clusters]
 foreach left [lrange $placed 0 end-1] right [lrange $placed 1 end] {
   cut_rows [[$left getBBox] xMax] [[$left getBBox] yMin] [[$right getBBox] xMin] [[$right getBBox] yMax]

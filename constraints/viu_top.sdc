@@ -89,8 +89,9 @@ budget $fabric 500 [get_ports {scan_in[11]}] [get_ports {scan_out[11]}]
 # The scan outputs carry data only in shift. The RTL ties them low, so equivalence
 # leaves them out, and in func the last flop of a chain drives one only as a side
 # effect. Their setup is timed in shift alone, and hold stays timed in both modes. A
-# scan output has paths only once the chains are stitched after placement.
-if {$mode eq "func" && [llength [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only]]} {
+# scan output has paths only in a netlist with scan flops, which are swapped in and
+# stitched after the floorplan.
+if {$mode eq "func" && [llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]]} {
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 

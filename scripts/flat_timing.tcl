@@ -79,6 +79,9 @@ foreach line [split $text \n] {
   if {$name eq "" || [string match Found* $name]} continue
   set pin [get_pins -quiet $name]
   if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
     lappend loaded $name
   } elseif {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} {
     lappend loaded $name

@@ -95,13 +95,14 @@ if {$mode eq "func" && [llength [get_cells -quiet -hierarchical -filter "ref_nam
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
-
 # rst_n is asynchronous at the pin and enters through a two-flop synchronizer. Its
 # delay counts from the clock edge at the pin, since the bound below ignores clock
 # latency, and stays at 500 ps in shift, so that it keeps 500 ps on chip in both modes.
 set_input_delay -clock clk -max 500 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 
-# the synchronizer needs no hold check, and one core period bounds the asynchronous reset
+# one core period bounds the asynchronous reset into its synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+
+# the synchronizer needs no hold check
 set_false_path -hold -from [get_ports rst_n]

@@ -16,12 +16,14 @@ viu_top, trial, stand-ins  fc98757  placement     -218      -15,500   +21.8    0
 viu_top, route 1, placed   1a28c26  placement     0         0         n/r      n/r      n/r   n/r
 viu_top, route 1           1a28c26  sign-off      -0.4      -0.4      -11.4    157      0     n/r
 viu_top, route 2           34a6e68  sign-off      +4.2      0         -2.0     88       0     8,100.4
+viu_top, route 3           622fac7  sign-off      +14.5     0         +8.6     27       0     7,832.4
 ========================== ======== ============= ========= ========= ======== ======== ===== ===========
 
 n/r: not recorded in that run. Records: first_synthesis.rst (cell counts and the lane count),
-viu_cluster_signoff1.rst, viu_top_route1.rst, viu_top_route2.rst. The trial top ran on stand-in
-cluster views made from the cluster's placed database, before its own views existed. Route 1's
-WNS is the flow's final figure, its hold the sign-off's worst (shift mode, FF), and its
-overflow the global router's before its incremental passes cleared it. Route 2's WNS is the
-flow's final figure after the routed repair, its hold the sign-off's (func and shift, FF), and
-its area the sign-off's cell area.
+viu_cluster_signoff1.rst, viu_top_route1.rst, viu_top_route2.rst, viu_top_route3.rst. The trial
+top ran on stand-in cluster views made from the cluster's placed database, before its own views
+existed. Route 1's WNS is the flow's final figure, its hold the sign-off's worst (shift mode,
+FF), and its overflow the global router's before its incremental passes cleared it. Route 2's
+WNS is the flow's final figure after the routed repair, its hold the sign-off's (func and
+shift, FF), and its area the sign-off's cell area. Route 3's WNS and hold are the sign-off's,
+with the flow's final setup at +0.8 ps.

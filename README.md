@@ -9,47 +9,52 @@ arbiter with its 384-bit crossbar and the AHB-Lite registers, and four copies of
 cluster, `viu_cluster`, each with two interpolation lanes. The block holds 21 SRAMs of
 64 x 256 bits.
 
-![viu_top after routing](runs/pictures/viu_top_route1.png)
+![viu_top after routing](runs/pictures/viu_top_route3.png)
 
 The picture shows the routed top, an L of 473.04 x 298.08 um less its northeast quarter,
-with the four clusters along the south edge (runs/viu_top_route1.rst). The block is not
-signed off. The cluster passes its whole sign-off. The top is routed and its whole sign-off
-ran, and fails on a layout fault that cuts one bit of cluster 0's coefficient bus, on supply
-shapes at the clusters' edges, on seven slews, on one shift-mode hold path and on eight M5
-end-of-line markers at the clusters' south pins (signoff/pending).
+with the four clusters along the south edge (runs/viu_top_route3.rst). The cluster passes its
+whole sign-off. The top's third routed database passes every check of its sign-off but two,
+which were then mended (runs/viu_top_route3.rst): one exception's reason, since given in the
+constraints, and the cross-check of the cluster's run, which needs the cluster judged again
+on the GDS merged with the top. The block is not signed off until one whole run of both
+levels gives SIGNOFF PASS.
 
 ## Targets and results
 
 Each figure names the run that gave it. Sign-off figures come from `signoff run` on the
-database of the commit named.
+database of the run named, and flat figures from `make viu_top-timing-check` on that run's
+netlists and parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C with 5% OCV | 1.0 ns, 30 ps uncertainty | cluster +10.8 ps; top placed 0 ps, routed -0.4 ps in the flow | cluster sign-off 1, 56bf53e; top route 1, 1a28c26 |
-| Hold at SS and FF | 8 ps uncertainty | cluster +7.9 ps; top -11.4 ps (one shift-mode path at FF) | cluster sign-off 1; top route 1 sign-off |
-| Throughput | `lane_throughput` at least 0.995 | 1.0000 (8 components a cycle) | bench `test=workload`, 5b096b0 |
-| Results bit-exact to the model | every beat | every beat of 12 runs | bench, 5b096b0 |
-| Skew across the hierarchy | at most 100 ps | cluster 53.7 ps; flat 71.7 ps | cluster sign-off 1; `make viu_top-timing-check` on an earlier routed build of the top (01:08, not a committed run) |
-| Loop registers of the four clusters | at most 30 ps | 12.7 ps flat | `make viu_top-timing-check`, same build |
-| Request-grant loop slack, base revision | at least 80 ps | +139.4 ps through the cluster's views (placed +188.5 ps); +172.6 ps flat on an earlier routed build | top route 1, 1a28c26; flat: `make viu_top-timing-check` on the 01:08 build |
+| Clock, setup at SS 0.63 V 100 C with 5% OCV | 1.0 ns, 30 ps uncertainty | cluster +10.8 ps; top +14.5 ps; flat +8.0 ps | cluster sign-off 1; top route 3 |
+| Hold at SS and FF | 8 ps uncertainty | cluster +7.9 ps; top +8.6 ps; flat +7.7 ps | cluster sign-off 1; top route 3 |
+| Throughput | `lane_throughput` at least 0.995 | 1.0000 (8 components a cycle) | bench `test=workload`, top route 3 sign-off |
+| Results bit-exact to the model | every beat | every beat of 12 runs, RTL and final netlists | top route 3 sign-off (bench, gatesim) |
+| Skew across the hierarchy | at most 100 ps | 81.4 ps flat (SS), 62.0 ps (FF) | top route 3 |
+| Loop registers of the four clusters | at most 30 ps | 27.7 ps flat | top route 3 |
+| Request-grant loop slack, base revision | at least 80 ps | +178.6 ps flat; +175.4 ps through the cluster's views | top route 3 |
 | Starting utilization in the cluster | 53% | 52.6% | `make viu_cluster-floorplan-check`, 56bf53e |
-| Channels between clusters | at most 12 um | 11.496 um | `make viu_top-floorplan-check` on the 01:08 build |
-| SLVT share | at most 25% of cells | cluster 9.6%, top 18.1% | `make viu_cluster-target-check viu_top-target-check` on the 01:08 build |
-| Static IR drop | 0.5% in a cluster, 2.0% at the top | cluster 0.18%; top not run (its workload fails on the final netlist) | cluster sign-off 1 |
+| Channels between clusters | at most 12 um | 11.496 um | `make viu_top-floorplan-check` on an earlier build (01:08) |
+| SLVT share | at most 25% of cells | cluster 9.6%, top 9.5%, block 9.6% | `make viu_top-target-check`, top route 3 |
+| Static IR drop | 0.5% in a cluster, 2.0% at the top | cluster 0.18%; top 1.70% (VDD), 1.53% (VSS) | cluster sign-off 1; top route 3 |
 | Coefficient fetch | at most 6 cycles | 4 cycles by construction | doc/spec.rst |
-| Cells | cluster about 25,000, block about 120,000 | cluster 21,559, top 39,195 at synthesis | runs/first_synthesis.rst |
+| Cells | cluster about 25,000, block about 120,000 | cluster 21,559, top 39,320 at synthesis | runs/first_synthesis.rst; top route 3 |
 
 ## Status
 
-Closed: the specification, interface and review table (doc/), the reference model with its
-arithmetic vectors, the RTL at full size, the testbench (12 runs, coverage 100% of lines and
-branches), the cluster's whole sign-off (SIGNOFF PASS), and the project's own checks for scan
-shift, four-state reset, flat timing, skew and targets.
+Closed: the specification, interface and review table (doc/, with the second review's
+cases 13 to 16), the reference model with its arithmetic vectors, the RTL at full size, the
+testbench (12 runs, coverage 100% of lines and branches), the cluster's whole sign-off
+(SIGNOFF PASS, run again on the current bench), the top's third routed database, and the
+project's own checks for scan shift, four-state reset, flat timing, skew and targets, all
+passing on it. signoff/pending is empty.
 
-Open items stand in signoff/pending with their figures. Not done: a top that passes its
-whole sign-off, the ECO revision with starvation priority, the hand-off views and the pin
-order for the neighbors. The RTL is not yet frozen. SRAM timing and power rest on a
-typical-only view with a 10% derate and 3 mW for each SRAM, so those figures are estimates.
+Not done: one whole sign-off run of both levels that gives SIGNOFF PASS, the ECO revision
+with starvation priority, the hand-off views and the pin order for the neighbors. The RTL is
+not yet frozen. SRAM timing and power rest on a typical-only view with a 10% derate and 3 mW
+for each SRAM, so those figures are estimates, and the top's IR drop is taken with ideal
+supplies at its M9 pins.
 
 ## Building and testing
 

@@ -235,6 +235,11 @@ never interleave on a port, and a port carries its quads in the order they were 
 the quad port. Which port a quad goes to follows the dispatcher's round robin over the
 clusters that have credits (specification, section Credits).
 
+The output buffer holds two pixels of one attribute in a word, and a word leaves as soon as
+it is complete. With ``rfN_ready`` high, the two beats of a word go in consecutive cycles,
+and the word of pixels 2 and 3 of an attribute follows that of pixels 0 and 1 by
+``8 / LANES`` cycles, the time the lanes take for two pixels.
+
 
 AHB-Lite slave
 ==============

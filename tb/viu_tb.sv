@@ -294,6 +294,10 @@ module viu_tb;
   int window_beats = 0;
   int first_beat_cycle = -1;
 
+  // beat cycles of each port during a mirrored batch
+  bit mirror_on = 1'b0;
+  int mirror_beats [4][$];
+
   // expected ERROR register
   logic [2:0] error_expect = '0;
   logic [5:0] error_id_expect = '0;
@@ -940,6 +944,9 @@ module viu_tb;
     tag = int'(rf_tag[port]);
     beats_total++;
     beats_port[port]++;
+    if (mirror_on) begin
+      mirror_beats[port].push_back(cycle);
+    end
     if (first_beat_cycle < 0) begin
       first_beat_cycle = cycle;
     end
@@ -1712,6 +1719,106 @@ module viu_tb;
     rf_hold = 4'b0000;
   endtask
 
+  // Each cluster gets the same three quads, on primitives of its own bank, so that no
+  // request meets another cluster's and every port must repeat the beat timing of the
+  // others. The third quads follow after a pause. One of the pauses puts the queue's head
+  // read of the third quad in the cycle before the lane's prefetch read of the second.
+  task automatic mirrored_batch(input int pause);
+    int ids [4][3];
+    int order [4];
+    int first;
+
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 0;
+      mirror_beats[port].delete();
+    end
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      for (int n = 0; n < 3; n++) begin
+        ids[cluster][n] = pick_free_id(4'(1 << cluster));
+        if (ids[cluster][n] < 0) begin
+          fail($sformatf("mirrored batch: no free primitive ID in bank %0d", cluster));
+          return;
+        end
+        queue_packet(ids[cluster][n], random_prim(n == 0 ? 2 : 1, 0), 1'b0);
+      end
+    end
+    wait_setup_idle(2000);
+    wait_cycles(20);
+
+    if (!round_robin_known) begin
+      fail("mirrored batch: the round robin is no longer predicted");
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      order[i] = (round_robin_next + i) % 4;
+    end
+
+    mirror_on = 1'b1;
+    for (int n = 0; n < 3; n++) begin
+      if (n == 2) begin
+        while (quad_queue.size() > 0 || quad_presented) begin
+          tick();
+        end
+        wait_cycles(pause);
+      end
+      for (int i = 0; i < 4; i++) begin
+        quad_t q;
+        q = random_quad(ids[order[i]][n], 1'b1, 1'b1);
+        q.after_packet = 1'b1;
+        queue_quad(q);
+      end
+    end
+    drain(2000);
+    mirror_on = 1'b0;
+
+    // each port against the first one served, which leads the next by one dispatch slot
+    first = order[0];
+    for (int i = 1; i < 4; i++) begin
+      int port;
+      port = order[i];
+      if (mirror_beats[port].size() != mirror_beats[first].size() || mirror_beats[port].size() == 0) begin
+        fail($sformatf("mirrored batch, pause %0d: rf%0d sent %0d beats and rf%0d %0d", pause, port,
+                       mirror_beats[port].size(), first, mirror_beats[first].size()));
+        continue;
+      end
+      if (mirror_beats[port][0] - mirror_beats[order[i - 1]][0] != 4 / LANES) begin
+        fail($sformatf("mirrored batch, pause %0d: first beat on rf%0d in cycle %0d, %0d cycles after rf%0d's, expected %0d",
+                       pause, port, mirror_beats[port][0], mirror_beats[port][0] - mirror_beats[order[i - 1]][0],
+                       order[i - 1], 4 / LANES));
+      end
+      for (int b = 0; b < mirror_beats[port].size(); b++) begin
+        int offset;
+        int expected;
+        offset = mirror_beats[port][b] - mirror_beats[port][0];
+        expected = mirror_beats[first][b] - mirror_beats[first][0];
+        if (offset != expected) begin
+          fail($sformatf("mirrored batch, pause %0d: beat %0d on rf%0d came %0d cycles after its first, on rf%0d %0d",
+                         pause, b, port, offset, first, expected));
+          break;
+        end
+      end
+    end
+
+    // With the port ready, a word leaves as soon as it is complete and its two beats leave
+    // back to back. Pixels 2 and 3 of an attribute therefore follow pixels 0 and 1 by the
+    // 8 / LANES cycles that the lanes take for two pixels.
+    for (int port = 0; port < 4; port++) begin
+      for (int b = 0; b + 3 < mirror_beats[port].size(); b += 4) begin
+        if (mirror_beats[port][b + 1] != mirror_beats[port][b] + 1 || mirror_beats[port][b + 3] != mirror_beats[port][b + 2] + 1
+            || mirror_beats[port][b + 2] != mirror_beats[port][b] + 8 / LANES) begin
+          fail($sformatf("mirrored batch, pause %0d: rf%0d beats %0d to %0d, pixels 0 to 3 of one attribute, in cycles %0d %0d %0d %0d, expected %0d %0d %0d %0d",
+                         pause, port, b, b + 3, mirror_beats[port][b], mirror_beats[port][b + 1], mirror_beats[port][b + 2],
+                         mirror_beats[port][b + 3], mirror_beats[port][b], mirror_beats[port][b] + 1,
+                         mirror_beats[port][b] + 8 / LANES, mirror_beats[port][b] + 8 / LANES + 1));
+          break;
+        end
+      end
+    end
+
+    $display("mirrored batch, pause %0d: first beats in cycles %0d %0d %0d %0d", pause, mirror_beats[0][0],
+             mirror_beats[1][0], mirror_beats[2][0], mirror_beats[3][0]);
+  endtask
+
   task automatic show_counters(input string phase);
     logic [31:0] merges;
     logic [31:0] refusals;
@@ -1804,6 +1911,13 @@ module viu_tb;
     ahb_set(REG_CTRL, 32'h0);
     wait_cycles(20);
     show_counters("all");
+
+    // the same work on every cluster, with head and lane reads of a queue in consecutive cycles
+    traffic_reserved_percent = 0;
+    traffic_mismatch_percent = 0;
+    for (int pause = 0; pause < 16; pause++) begin
+      mirrored_batch(pause);
+    end
   endtask
 
   task automatic run_core_reset();

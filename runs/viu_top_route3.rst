@@ -82,3 +82,23 @@ Outline             L of 105,753 um2, 75.0 % of its 473.04 x 298.08 um box
 The flat timing's parasitics item first failed on seven unread input ports, which its
 script took for loaded drivers. The script now leaves out a port without loads like any
 other driver, and it still fails when the top is given another layout's SPEF.
+
+Sign-off again on the final bench and constraints
+-------------------------------------------------
+
+Both levels were judged again with the bench and constraints of commit ae72ee4: the
+cluster with ``signoff run signoff/viu_cluster.toml -j 4`` on its current build, and the top
+on the saved database of this run. The two runs were started together.
+
+::
+
+   SIGNOFF PASS viu_cluster: 28 passed (setup +10.8 ps, hold +7.9 ps; survivor 11)
+   SIGNOFF FAIL viu_top-base (not signed off): 29 passed; failed: levels
+           fail viu_cluster: no run of its own has judged this GDS
+
+All of the top's checks passed but levels, with the figures of the first run (setup
++14.5 ps, hold +8.6 ps, 73.2 mW, record 18 of 18) and mutant survivors 92 and 95. Levels
+looks for the cluster's finished run, which was not there when the top's run began, and
+``signoff run signoff/viu_top.toml --only levels`` after the cluster's run passed. One whole
+top run after a finished cluster run, as ``make signoff`` orders them, has not been made, so
+the block is not yet signed off.

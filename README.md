@@ -13,11 +13,11 @@ cluster, `viu_cluster`, each with two interpolation lanes. The block holds 21 SR
 
 The picture shows the routed top, an L of 473.04 x 298.08 um less its northeast quarter,
 with the four clusters along the south edge (runs/viu_top_route3.rst). The cluster passes its
-whole sign-off. The top's third routed database passes every check of its sign-off but two,
-which were then mended (runs/viu_top_route3.rst): one exception's reason, since given in the
-constraints, and the cross-check of the cluster's run, which needs the cluster judged again
-on the GDS merged with the top. The block is not signed off until one whole run of both
-levels gives SIGNOFF PASS.
+whole sign-off. On the top's third routed database every check of the sign-off passed in one
+whole run except levels, which found no finished run of the cluster because both runs were
+started together, and which passed on its own afterwards. The block is not signed off until
+one whole top run after a finished cluster run gives SIGNOFF PASS, as `make signoff` orders
+them.
 
 ## Targets and results
 
@@ -50,7 +50,8 @@ testbench (12 runs, coverage 100% of lines and branches), the cluster's whole si
 project's own checks for scan shift, four-state reset, flat timing, skew and targets, all
 passing on it. signoff/pending is empty.
 
-Not done: one whole sign-off run of both levels that gives SIGNOFF PASS, the ECO revision
+Not done: one whole sign-off run of the top, after a finished run of the cluster, that gives
+SIGNOFF PASS, the ECO revision
 with starvation priority, the hand-off views and the pin order for the neighbors. The RTL is
 not yet frozen. SRAM timing and power rest on a typical-only view with a 10% derate and 3 mW
 for each SRAM, so those figures are estimates, and the top's IR drop is taken with ideal

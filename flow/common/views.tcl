@@ -15,24 +15,12 @@ proc drop_pin_obstructions {file} {
   set channel [open $file]
   set lines [split [read $channel] "\n"]
   close $channel
+
+  # the pins come ahead of the obstructions in the file
   set pins {}
-  set section ""
-  set layer ""
-  foreach line $lines {
-    set words [string map {";" ""} [string trim $line]]
-    switch -glob -- $words {
-      "PIN *" { set section pin }
-      "OBS" { set section obs }
-      "LAYER *" { set layer [lindex $words 1] }
-      "RECT *" {
-        if {$section eq "pin"} {
-          lappend pins [list $layer {*}[lrange $words 1 4]]
-        }
-      }
-    }
-  }
   set kept {}
   set section ""
+  set layer ""
   set dropped 0
   foreach line $lines {
     set words [string map {";" ""} [string trim $line]]
@@ -41,7 +29,10 @@ proc drop_pin_obstructions {file} {
       "OBS" { set section obs }
       "LAYER *" { set layer [lindex $words 1] }
       "RECT *" {
-        if {$section eq "obs" && [list $layer {*}[lrange $words 1 4]] in $pins} {
+        set shape [list $layer {*}[lrange $words 1 4]]
+        if {$section eq "pin"} {
+          lappend pins $shape
+        } elseif {$section eq "obs" && $shape in $pins} {
           incr dropped
           continue
         }
@@ -49,6 +40,7 @@ proc drop_pin_obstructions {file} {
     }
     lappend kept $line
   }
+
   set channel [open $file w]
   puts -nonewline $channel [join $kept "\n"]
   close $channel

@@ -10,7 +10,7 @@ endef
 
 # the place-and-route tool's own repair of a routed design, which finish.tcl sources
 export ROUTED_REPAIR := $(CURDIR)/tools/hooks/routed_repair.tcl
-build/viu_top/6_final.odb: tools/hooks/routed_repair.tcl
+$(STAMPS)/viu_top.6_final.sum: tools/hooks/routed_repair.tcl
 
 # one stage of place and route: $(1) level, $(2) stage script, $(3) input database or netlist, $(4) log name, $(5) more settings
 define place_and_route

@@ -6,6 +6,7 @@ RTL_viu_cluster := $(shell python3 -c "import json; print(' '.join(json.load(ope
 RTL_viu_top := $(RTL)
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STAMPS := build/stamps
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -21,31 +22,71 @@ include tools/tools.mk
 include flow/viu_top/top.mk
 -include tests/*.mk
 
+# A stage is redone when the content of its inputs changes, not their dates. Each stage
+# keeps the checksums of its scripts, settings, constraints, sources and upstream database
+# in a stamp, which is rewritten only when one of them differs, and the stage depends on
+# its stamp alone.
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $(basename $@))"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# scripts of each stage, besides the level's setup, settings and constraints
+LEVEL_SCRIPTS = flow/common/setup.tcl constraints/$$*.sdc $$(wildcard flow/$$*/setup.tcl flow/$$*/settings.tcl)
+STAGE_SCRIPTS_1_floorplan := flow/common/scan.tcl
+STAGE_SCRIPTS_3_place := flow/common/scan.tcl flow/common/report.tcl
+STAGE_SCRIPTS_4_cts := flow/common/clock.tcl flow/common/scan.tcl flow/common/report.tcl
+STAGE_SCRIPTS_5_route := flow/common/report.tcl
+STAGE_SCRIPTS_6_final := flow/common/report.tcl
+
 # synthesis, with the cell count of the first run kept
-build/synth/%/netlist.v: $$(RTL_$$*) constraints/%.sdc tools/synth.tcl
+$(STAMPS)/%.synth.sum: $$(RTL_$$*) constraints/%.sdc tools/synth.tcl FORCE
+	$(write_stamp)
+
+build/synth/%/netlist.v: $(STAMPS)/%.synth.sum
 	$(call synthesize,$*)
 	test -f build/synth/$*/first_cell_count.txt || cp build/synth/$*/cell_count.txt build/synth/$*/first_cell_count.txt
 
 # layout stages, each from the database of the one before
-LEVEL_SETUP = $$(wildcard flow/$$*/setup.tcl flow/$$*/settings.tcl)
+$(STAMPS)/%.1_floorplan.sum: build/synth/%/netlist.v flow/%/floorplan.tcl $(LEVEL_SCRIPTS) $(STAGE_SCRIPTS_1_floorplan) FORCE
+	$(write_stamp)
 
-build/%/1_floorplan.odb: build/synth/%/netlist.v flow/%/floorplan.tcl constraints/%.sdc $(FLOW_COMMON) $(LEVEL_SETUP)
-	$(call place_and_route,$*,flow/$*/floorplan.tcl,$<,1_floorplan)
+$(STAMPS)/%.2_pdn.sum: build/%/1_floorplan.odb flow/%/pdn.tcl $(LEVEL_SCRIPTS) FORCE
+	$(write_stamp)
 
-build/%/2_pdn.odb: build/%/1_floorplan.odb flow/%/pdn.tcl $(LEVEL_SETUP)
-	$(call place_and_route,$*,flow/$*/pdn.tcl,$<,2_pdn)
+$(STAMPS)/%.3_place.sum: build/%/2_pdn.odb flow/%/place.tcl $(LEVEL_SCRIPTS) $(STAGE_SCRIPTS_3_place) FORCE
+	$(write_stamp)
 
-build/%/3_place.odb: build/%/2_pdn.odb flow/%/place.tcl $(LEVEL_SETUP)
-	$(call place_and_route,$*,flow/$*/place.tcl,$<,3_place)
+$(STAMPS)/%.4_cts.sum: build/%/3_place.odb flow/%/cts.tcl $(LEVEL_SCRIPTS) $(STAGE_SCRIPTS_4_cts) FORCE
+	$(write_stamp)
 
-build/%/4_cts.odb: build/%/3_place.odb flow/%/cts.tcl $(LEVEL_SETUP)
-	$(call place_and_route,$*,flow/$*/cts.tcl,$<,4_cts)
+$(STAMPS)/%.5_route.sum: build/%/4_cts.odb flow/%/route.tcl $(LEVEL_SCRIPTS) $(STAGE_SCRIPTS_5_route) FORCE
+	$(write_stamp)
 
-build/%/5_route.odb: build/%/4_cts.odb flow/%/route.tcl $(LEVEL_SETUP)
-	$(call place_and_route,$*,flow/$*/route.tcl,$<,5_route)
+$(STAMPS)/%.6_final.sum: build/%/5_route.odb flow/%/finish.tcl $(LEVEL_SCRIPTS) $(STAGE_SCRIPTS_6_final) FORCE
+	$(write_stamp)
 
-build/%/6_final.odb: build/%/5_route.odb flow/%/finish.tcl $(LEVEL_SETUP)
-	$(call place_and_route,$*,flow/$*/finish.tcl,$<,6_final)
+build/%/1_floorplan.odb: $(STAMPS)/%.1_floorplan.sum
+	$(call place_and_route,$*,flow/$*/floorplan.tcl,build/synth/$*/netlist.v,1_floorplan)
+
+build/%/2_pdn.odb: $(STAMPS)/%.2_pdn.sum
+	$(call place_and_route,$*,flow/$*/pdn.tcl,build/$*/1_floorplan.odb,2_pdn)
+
+build/%/3_place.odb: $(STAMPS)/%.3_place.sum
+	$(call place_and_route,$*,flow/$*/place.tcl,build/$*/2_pdn.odb,3_place)
+
+build/%/4_cts.odb: $(STAMPS)/%.4_cts.sum
+	$(call place_and_route,$*,flow/$*/cts.tcl,build/$*/3_place.odb,4_cts)
+
+build/%/5_route.odb: $(STAMPS)/%.5_route.sum
+	$(call place_and_route,$*,flow/$*/route.tcl,build/$*/4_cts.odb,5_route)
+
+build/%/6_final.odb: $(STAMPS)/%.6_final.sum
+	$(call place_and_route,$*,flow/$*/finish.tcl,build/$*/5_route.odb,6_final)
 
 build/%/3_place.def build/%/3_place.v: build/%/3_place.odb ;
 build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
@@ -58,26 +99,31 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_LEFS_viu_top := build/viu_cluster/views/viu_cluster.lef
 GDS_CELLS_viu_top := build/viu_cluster/6_final.gds
 
-build/%/6_final.gds: build/%/6_final.def flow/common/merge_gds.py $$(GDS_LEFS_$$*) $$(GDS_CELLS_$$*)
+$(STAMPS)/%.gds.sum: build/%/6_final.def flow/common/merge_gds.py $$(GDS_LEFS_$$*) $$(GDS_CELLS_$$*) FORCE
+	$(write_stamp)
+
+build/%/6_final.gds: $(STAMPS)/%.gds.sum
 	klayout -zz -r flow/common/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd design=$< -rd output=$@ \
+	  -rd design=build/$*/6_final.def -rd output=$@ \
 	  -rd lefs=$(subst $(space),$(comma),$(strip $(GDS_LEFS) $(GDS_LEFS_$*))) \
 	  -rd cells=$(subst $(space),$(comma),$(strip $(GDS_CELLS) $(GDS_CELLS_$*))) > build/$*/logs/gds.log 2>&1
 
 # timing views of a hardened level, one session a corner, from constraints without drivers
 build/%/views/views.sdc: constraints/%.sdc
 	mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+	grep -v set_driving_cell $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/viu_cluster/views/viu_cluster_%.lib: build/viu_cluster/6_final.odb build/viu_cluster/views/views.sdc flow/common/views.tcl
-	$(call place_and_route,viu_cluster,flow/common/views.tcl,$<,views_$*,SDC_FILE=build/viu_cluster/views/views.sdc VIEW_CORNER=$*)
+$(STAMPS)/viu_cluster.views_%.sum: build/viu_cluster/6_final.odb build/viu_cluster/views/views.sdc flow/common/views.tcl flow/common/setup.tcl $(wildcard flow/viu_cluster/setup.tcl flow/viu_cluster/settings.tcl) FORCE
+	$(write_stamp)
+
+build/viu_cluster/views/viu_cluster_%.lib: $(STAMPS)/viu_cluster.views_%.sum
+	$(call place_and_route,viu_cluster,flow/common/views.tcl,build/viu_cluster/6_final.odb,views_$*,SDC_FILE=build/viu_cluster/views/views.sdc VIEW_CORNER=$*)
 
 build/viu_cluster/views/viu_cluster.lef: build/viu_cluster/views/viu_cluster_slow.lib ;
 
 CLUSTER_VIEWS := build/viu_cluster/views/viu_cluster.lef \
 	$(foreach corner,slow typical fast,build/viu_cluster/views/viu_cluster_$(corner).lib)
-
-build/viu_top/1_floorplan.odb: $(CLUSTER_VIEWS)
 
 %-synth: build/synth/%/netlist.v ;
 %-floorplan: build/%/1_floorplan.odb ;
@@ -89,7 +135,7 @@ build/viu_top/1_floorplan.odb: $(CLUSTER_VIEWS)
 viu_cluster-views: $(CLUSTER_VIEWS) ;
 
 # placed-design checks in each mode, and equivalence of the placed netlist with the RTL
-build/%/checks.ok: build/%/3_place.odb flow/common/checks.tcl constraints/%.sdc $(LEVEL_SETUP)
+build/%/checks.ok: build/%/3_place.odb flow/common/checks.tcl $(LEVEL_SCRIPTS)
 	$(call place_and_route,$*,flow/common/checks.tcl,$<,checks_func,SIGNOFF_MODE=func)
 	$(call place_and_route,$*,flow/common/checks.tcl,$<,checks_shift,SIGNOFF_MODE=shift)
 	touch $@

@@ -3,15 +3,13 @@ CLUSTER_LIB_SLOW := build/viu_cluster/views/viu_cluster_slow.lib
 CLUSTER_LIB_FAST := build/viu_cluster/views/viu_cluster_fast.lib
 export CLUSTER_LEF CLUSTER_LIB_SLOW CLUSTER_LIB_FAST
 
-TOP_SETUP := flow/viu_top/setup.tcl flow/viu_top/settings.tcl
 
 .PHONY: viu_top-congestion viu_top-picture floorplan-check-test
 
 # the top's stages read the cluster's abstract and timing views
-build/viu_top/1_floorplan.odb: $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW) $(TOP_SETUP)
-build/viu_top/2_pdn.odb build/viu_top/3_place.odb: $(TOP_SETUP)
-build/viu_top/4_cts.odb build/viu_top/5_route.odb build/viu_top/6_final.odb: $(CLUSTER_LIB_FAST) $(TOP_SETUP)
-build/viu_top/4_cts.odb: flow/viu_top/chains.tcl
+$(STAMPS)/viu_top.1_floorplan.sum: $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW)
+$(STAMPS)/viu_top.4_cts.sum $(STAMPS)/viu_top.5_route.sum $(STAMPS)/viu_top.6_final.sum: $(CLUSTER_LIB_FAST)
+$(STAMPS)/viu_top.4_cts.sum: flow/viu_top/chains.tcl
 
 # floorplan and scan targets of a placed level, with the cluster's abstract at the top
 %-floorplan-check: build/%/3_place.def scripts/check_floorplan.tcl

@@ -1,11 +1,11 @@
 SLOW_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# synthesis of one level: $(1) level
+# synthesis of one level: $(1) level, $(2) folder (build/synth/LEVEL), $(3) sources (the RTL)
 define synthesize
-	mkdir -p build/synth/$(1)
-	gatesyn tools/synth.tcl $(1) build/synth/$(1) $(RTL) > build/synth/$(1)/synth.log 2>&1 \
-	  || (tail -20 build/synth/$(1)/synth.log; exit 1)
+	mkdir -p $(or $(2),build/synth/$(1))
+	gatesyn tools/synth.tcl $(1) $(or $(2),build/synth/$(1)) $(or $(3),$(RTL)) > $(or $(2),build/synth/$(1))/synth.log 2>&1 \
+	  || (tail -20 $(or $(2),build/synth/$(1))/synth.log; exit 1)
 endef
 
 # the place-and-route tool's own repair of a routed design, which finish.tcl sources

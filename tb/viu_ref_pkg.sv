@@ -10,6 +10,10 @@ package viu_ref_pkg;
 
   typedef struct packed {
     logic [3:0][1:0] ptr;
+`ifdef VIU_STARVATION
+    logic [3:0][1:0] refused;
+    logic [3:0]      write_due;
+`endif
   } ref_arb_state_t;
 
   // operand classes
@@ -260,16 +264,24 @@ package viu_ref_pkg;
     state = '0;
   endfunction
 
+  // bank_block[b] is set while a setup write to bank b is in its fifth cycle of waiting or
+  // later. With starvation priority the model keeps the write that a starved read put off
+  // and blocks the bank for it in the next cycle, whatever bank_block says then.
   function automatic void ref_arb_step(inout ref_arb_state_t state, input logic [3:0] req_valid,
                                        input logic [3:0][7:0] req_addr, input logic [3:0] bank_block,
                                        output logic [3:0] grant);
     ref_arb_state_t next;
     int winner;
     int cluster;
+    logic blocked;
+`ifdef VIU_STARVATION
+    int starved;
+`endif
 
     grant = '0;
     next = state;
     for (int bank = 0; bank < 4; bank++) begin
+      blocked = bank_block[bank];
       winner = -1;
       for (int offset = 0; offset < 4; offset++) begin
         cluster = (int'(state.ptr[bank]) + offset) % 4;
@@ -278,7 +290,31 @@ package viu_ref_pkg;
         end
       end
 
-      if (winner >= 0 && !bank_block[bank]) begin
+`ifdef VIU_STARVATION
+      // starved clusters first, in the same order
+      starved = -1;
+      for (int offset = 0; offset < 4; offset++) begin
+        cluster = (int'(state.ptr[bank]) + offset) % 4;
+        if (starved < 0 && req_valid[cluster] && int'(req_addr[cluster][3:2]) == bank
+            && state.refused[cluster] == 2'd3) begin
+          starved = cluster;
+        end
+      end
+      if (starved >= 0) begin
+        winner = starved;
+      end
+
+      // write in its fifth or sixth cycle
+      next.write_due[bank] = 1'b0;
+      if (state.write_due[bank]) begin
+        blocked = 1'b1;
+      end else if (blocked && starved >= 0) begin
+        blocked = 1'b0;
+        next.write_due[bank] = 1'b1;
+      end
+`endif
+
+      if (winner >= 0 && !blocked) begin
         for (int i = 0; i < 4; i++) begin
           if (req_valid[i] && req_addr[i] == req_addr[winner]) begin
             grant[i] = 1'b1;
@@ -287,6 +323,18 @@ package viu_ref_pkg;
         next.ptr[bank] = 2'(winner + 1);
       end
     end
+
+`ifdef VIU_STARVATION
+    // refusal counters
+    for (int i = 0; i < 4; i++) begin
+      if (!req_valid[i] || grant[i]) begin
+        next.refused[i] = 2'd0;
+      end else if (state.refused[i] != 2'd3) begin
+        next.refused[i] = state.refused[i] + 2'd1;
+      end
+    end
+`endif
+
     state = next;
   endfunction
 

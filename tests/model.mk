@@ -26,3 +26,12 @@ arb-test: $(MODEL_BUILD)/arb/Varb_tb
 $(MODEL_BUILD)/arb/Varb_tb: $(ARB_SOURCES)
 	mkdir -p $(MODEL_BUILD)/arb
 	$(VERILATOR) $(MODEL_VFLAGS) --assert --top-module arb_tb --Mdir $(MODEL_BUILD)/arb $^
+
+.PHONY: arb-model-eco-test
+
+arb-model-eco-test: $(MODEL_BUILD)/arb_model_eco/Varb_model_eco_tb
+	$(MODEL_BUILD)/arb_model_eco/Varb_model_eco_tb
+
+$(MODEL_BUILD)/arb_model_eco/Varb_model_eco_tb: $(REF_PKG) tests/arb_model_eco_tb.sv
+	mkdir -p $(MODEL_BUILD)/arb_model_eco
+	$(VERILATOR) $(MODEL_VFLAGS) +define+VIU_STARVATION --assert --top-module arb_model_eco_tb --Mdir $(MODEL_BUILD)/arb_model_eco $^

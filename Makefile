@@ -164,7 +164,7 @@ ci-signoff:
 
 # Every step runs even after one has failed, so that a landing shows all its faults.
 CI_STEPS := ci-signoff \
-	model-test arb-test fp-units-test \
+	model-test arb-test arb-model-eco-test fp-units-test \
 	ci-flow ci-early-viu_cluster ci-early-viu_top \
 	viu_cluster-floorplan-check floorplan-check-test
 
@@ -185,12 +185,15 @@ ci:
 clean-%:
 	rm -rf build/$* build/synth/$*
 
-# every level from a clean checkout to GDS, then the sign-off runs and the project's own checks
+# every level from a clean checkout to GDS, then the sign-off runs and the project's own
+# checks, each of them run whatever the others gave
 .PHONY: signoff
 signoff: viu_cluster-views viu_top-final
-	signoff run signoff/viu_cluster.toml -j $(THREADS)
-	signoff run signoff/viu_top.toml -j $(THREADS)
-	$(MAKE) --no-print-directory own-checks
+	status=0; \
+	signoff run signoff/viu_cluster.toml -j $(THREADS) || status=1; \
+	signoff run signoff/viu_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 # layout picture of a level's final DEF, for the run records
 %-picture: build/%/6_final.def

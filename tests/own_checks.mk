@@ -7,7 +7,7 @@ OWN_TIMING_SECONDS ?= 1800
 .PHONY: own-checks own-checks-test scan-check-test xprop-check-test timing-check-test target-check-test
 
 own-checks: viu_cluster-scan-check viu_top-scan-check rtl-xprop-check viu_top-xprop-check \
-	viu_top-timing-check viu_top-target-check
+	viu_top-timing-check viu_top-target-check viu_cluster-floorplan-check viu_top-floorplan-check
 
 own-checks-test: scan-check-test xprop-check-test timing-check-test target-check-test
 
@@ -123,7 +123,7 @@ timing_blocks = $(if $(filter viu_top,$(1)),viu_cluster $(call timing_spef,viu_c
 # targets of the specification
 SKEW_LIMIT_PS := 100
 LOOP_SKEW_LIMIT_PS := 30
-LOOP_SLACK_PS := 80
+LOOP_SLACK_PS := 100
 
 define timing_session
 $(call time_session,scripts/flat_timing.tcl,$(OWN_BUILD)/timing/$(1)/$(2)_$(3).log,\

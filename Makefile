@@ -16,7 +16,7 @@ space := $(empty) $(empty)
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-all: viu_cluster-views viu_top-final
+all: viu_cluster-views viu_cluster-final viu_top-final
 
 include tools/tools.mk
 include flow/viu_top/top.mk
@@ -99,14 +99,20 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_LEFS_viu_top := build/viu_cluster/views/viu_cluster.lef
 GDS_CELLS_viu_top := build/viu_cluster/6_final.gds
 
-$(STAMPS)/%.gds.sum: build/%/6_final.def flow/common/merge_gds.py $$(GDS_LEFS_$$*) $$(GDS_CELLS_$$*) FORCE
-	$(write_stamp)
+# One rule a level, since make takes a pattern rule only once in a chain and the top's
+# GDS needs the cluster's.
+define gds_rule
+$(STAMPS)/$(1).gds.sum: build/$(1)/6_final.def flow/common/merge_gds.py $(GDS_LEFS) $(GDS_LEFS_$(1)) $(GDS_CELLS) $(GDS_CELLS_$(1)) FORCE
+	$$(write_stamp)
 
-build/%/6_final.gds: $(STAMPS)/%.gds.sum
+build/$(1)/6_final.gds: $(STAMPS)/$(1).gds.sum
 	klayout -zz -r flow/common/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd design=build/$*/6_final.def -rd output=$@ \
-	  -rd lefs=$(subst $(space),$(comma),$(strip $(GDS_LEFS) $(GDS_LEFS_$*))) \
-	  -rd cells=$(subst $(space),$(comma),$(strip $(GDS_CELLS) $(GDS_CELLS_$*))) > build/$*/logs/gds.log 2>&1
+	  -rd design=build/$(1)/6_final.def -rd output=$$@ \
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(GDS_LEFS) $(GDS_LEFS_$(1)))) \
+	  -rd cells=$(subst $(space),$(comma),$(strip $(GDS_CELLS) $(GDS_CELLS_$(1)))) > build/$(1)/logs/gds.log 2>&1
+endef
+
+$(foreach level,viu_cluster viu_top,$(eval $(call gds_rule,$(level))))
 
 # timing views of a hardened level, one session a corner, from constraints without drivers
 build/%/views/views.sdc: constraints/%.sdc
@@ -188,7 +194,7 @@ clean-%:
 # every level from a clean checkout to GDS, then the sign-off runs and the project's own
 # checks, each of them run whatever the others gave
 .PHONY: signoff
-signoff: viu_cluster-views viu_top-final
+signoff: viu_cluster-views viu_cluster-final viu_top-final
 	status=0; \
 	signoff run signoff/viu_cluster.toml -j $(THREADS) || status=1; \
 	signoff run signoff/viu_top.toml -j $(THREADS) || status=1; \

@@ -7,6 +7,8 @@ it and were given only the requirements and the plan. Each finding below was sho
 failing case and was fixed in the plan. No requirement was eased. Later work that changes the
 architecture gets the same review. A second review of the plan, rows 13 to 16, found its
 cases while the design was being closed, and each was run on the design as it then stood.
+The starvation-priority change was reviewed in the same way against the frozen RTL and the
+reference model, rows 17 to 20.
 
 The bench runs are those of the testbench tb/viu_tb.sv. The status column says
 whether the covering test or run has been run. A finding whose run is marked "not yet run" is
@@ -128,9 +130,10 @@ not yet shown to be covered.
      - minor
      - A refusal is any cycle with a request and no grant. A starved cluster beats a waiting
        write, which takes the bank in the next cycle.
-     - A bench case of the ECO revision with a write block that makes that revision grant
-       differently from the base, checked against the model of each revision. It comes with
-       the ECO revision.
+     - ``make arb-eco-test``, run in the revision with starvation priority: a testbench of
+       the patched arbiter against the model of that revision, with a write block that makes
+       the revision grant differently from the base. Every top-level bench run on both
+       revisions, where the two must not differ (row 17).
      - not yet run
    * - 12
      - The top's own logic was estimated at 20,000 cells, but the dispatcher's arithmetic
@@ -194,3 +197,62 @@ not yet shown to be covered.
        first cycle ready is high. ``test=core_reset`` holds both valids high through 16 core
        resets of 1 to 20 cycles.
      - passes; failed before the change
+   * - 17
+     - With the frozen clusters the revision with starvation priority never grants
+       differently from the base at the ports of ``viu_top``. A cluster drops ``req_valid``
+       for at least one cycle after every grant (``viu_cluster_request``). A write reaches its fifth
+       cycle of waiting only after reads were granted at its bank in each of the four cycles
+       before. A cluster starved in that cycle ``t`` was refused by winners in ``t - 3`` to
+       ``t - 1``, so in ``t - 3`` the pointer was on the cluster after it. It therefore won
+       the read of ``t - 4``, and its request was low in ``t - 3``, a contradiction. A
+       starved cluster is always the round-robin winner, no write is put off, and the case of
+       row 11 cannot be built at the top.
+     - serious
+     - The change is delivered as ordered, because the shader core's performance model may
+       change the clusters. The specification states the result and its proof. It and the
+       interface say that six refusals in a row, two starved clusters on a bank and six
+       cycles of ``setup_ready`` low occur only at the arbiter's own ports, and that the
+       figures at the ports of ``viu_top`` stay those of the base revision.
+     - ``make arb-eco-test``, run in the revision with starvation priority, with requests
+       that rise again in the cycle after their grant and with setup-write blocks. Every
+       top-level bench run on both revisions, unchanged.
+     - not yet run
+   * - 18
+     - The specification said that the revision differs from the base only after a cycle
+       blocked by a setup write. At the arbiter's own ports a cluster that wins in cycle
+       ``t - 4``, requests again in ``t - 3`` and is refused there and in the next two cycles
+       is starved in ``t``. With a write in its fifth cycle of waiting in ``t`` the base
+       grants nothing and takes the write, while the revision grants the starved cluster and
+       puts the write off, so the revisions differ in the blocked cycle itself.
+     - minor
+     - The revisions first differ in a cycle in which a write is in its fifth cycle of
+       waiting, or in one of the three cycles after it.
+     - ``make arb-eco-test``, with this case.
+     - not yet run
+   * - 19
+     - The arbiter could not tell a write's sixth cycle of waiting from its fifth. The base
+       wait count stops at 4, because its increment needs ``!write_wait_q[2]``, and
+       ``bank_block`` is high in both cycles, so a starved cluster could put the write off
+       again.
+     - minor
+     - In the revision with starvation priority the primitive store's 3-bit wait count runs
+       to 5, and the store gives the arbiter ``bank_due[3:0]``, high for the bank whose write
+       is in its sixth cycle of waiting. The arbiter grants no read on that bank, starved
+       clusters included. ``bank_due`` is decoded from registers, so the change adds exactly
+       the eight flops of the refusal counters. The model keeps its own ``write_due`` flags
+       for the same rule.
+     - ``make arb-eco-test``, which drives ``bank_due`` from the model's ``write_due``
+       flags. The store's own decode of ``bank_due`` is never reached with the frozen
+       clusters, so it is covered only by the equivalence of the revision's netlist with its
+       RTL.
+     - not yet run
+   * - 20
+     - The base loop had to keep at least 80 ps of slack (row 5), but the starvation
+       priority's two gate levels take up to 84 ps, derated. A base loop that just met the
+       rule would leave the revision with starvation priority 4 ps short.
+     - minor
+     - The base revision must close the loop with at least 100 ps of slack, the 84 ps and a
+       margin of 16 ps.
+     - Flat timing of the loop on the routed top, in both revisions.
+     - run in the base revision, runs/viu_top_route3.rst: loop +178.6 ps flat; revision
+       with starvation priority not yet run

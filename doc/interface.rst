@@ -313,7 +313,9 @@ QUAD_COUNT, BEAT_COUNT, REFUSE_COUNT, MERGE_COUNT
 Conflicts
 =========
 
-Where two requests meet on one address or resource, the outcome is as follows.
+Where two requests meet on one address or resource, the outcome is as follows. For the
+revision with starvation priority the arbitration cases are given in section Revision with
+starvation priority.
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +366,107 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - An output-buffer read and write in one cycle
      - The order is free. A beat is read only after its word is written, so the port sees at
        most a gap in ``rfN_valid`` and no change of data or order.
+
+
+Revision with starvation priority
+=================================
+
+The revision with starvation priority has the same ports, widths and budgets. With the
+frozen clusters it behaves exactly as the base revision at every port of ``viu_top``, cycle
+by cycle, ``setup_ready``, the result ports and the registers included. A cluster holds
+``req_valid`` low for at least one cycle after every grant, and under that condition a
+cluster refused three cycles in a row is always the round-robin winner in the next cycle, so
+the priority never changes a grant (specification, section Starvation priority). At the top
+both revisions therefore refuse a held request at most three cycles in a row, and a setup
+word is written at the latest in its fifth cycle of waiting, so ``setup_ready`` stays low
+for at most five cycles after a C beat. Every bench run must pass on both revisions,
+unchanged.
+
+The rest of this section gives the arbiter's rule at its own ports, where a requester may
+raise a new request in the cycle after its grant. There the revision differs from the base
+in the grants and in how long a setup word can wait. A cluster is starved when its refusal
+counter reads 3, after three cycles in a row with ``req_valid`` high and ``req_grant`` low.
+A setup word is written at the latest in its sixth cycle of waiting, so ``setup_ready``,
+which rises in the cycle after the write, could stay low for six cycles after a C beat. A
+held request is refused at most six cycles in a row, and at most two clusters are starved on
+one bank at once. These figures, and cases 3, 4, 8 and 9 below, are reached only at the
+arbiter's own ports and never at the ports of ``viu_top``.
+
+Where requests meet on one bank, the outcome is as follows. Cases 1 to 6 have no write in
+its fifth or sixth cycle of waiting at the bank, and there a waiting write takes the bank
+only in a cycle without a read, as in the base revision. A refused cluster's counter counts
+up and stays at 3 once it is there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 18 16
+
+   * - Case
+     - Granted
+     - Pointer
+     - Counters
+     - Setup write
+   * - 1. No starved cluster on the bank
+     - As in the base revision, the first candidate from the pointer and every candidate on
+       its word.
+     - Winner plus one.
+     - Granted ones 0, refused ones up by one.
+     - Waits.
+   * - 2. One starved cluster, and clusters that are not starved on other words
+     - The starved cluster, ahead of the pointer.
+     - Starved winner plus one.
+     - Winner 0, the others up by one.
+     - Waits.
+   * - 3. Two, three or four starved clusters on different words
+     - The first starved cluster from the pointer. The others are refused and keep their
+       priority in the next cycles.
+     - Winner plus one.
+     - Winner 0, the other starved ones stay at 3.
+     - Waits.
+   * - 4. Several starved clusters on the word of the first starved cluster from the pointer
+     - All of them in one read, with every other candidate on that word.
+     - That first starved cluster plus one.
+     - All granted ones 0.
+     - Waits.
+   * - 5. A starved winner with clusters that are not starved on its word
+     - All of them in one read.
+     - Starved winner plus one.
+     - All granted ones 0.
+     - Waits.
+   * - 6. Starved clusters on different banks
+     - Each bank by itself. A starved cluster wins its bank unless another starved cluster is
+       ahead of it there.
+     - Each bank's moves past its own winner.
+     - As in cases 2 to 5, for each bank.
+     - Waits.
+   * - 7. A write in its fifth cycle of waiting, no starved cluster on the bank
+     - None at the bank.
+     - Unchanged.
+     - Every requester of the bank up by one.
+     - Takes the bank, as in the base revision.
+   * - 8. A write in its fifth cycle of waiting, and one or more starved clusters on the bank
+     - As in cases 2 to 5. Clusters that are not starved are granted only on the winner's
+       word.
+     - Winner plus one.
+     - As in cases 2 to 5.
+     - Put off to the next cycle. ``setup_ready`` stays low if the next beat is an A beat.
+   * - 9. The write put off in the cycle before, in its sixth cycle of waiting
+     - None at the bank, starved clusters included.
+     - Unchanged.
+     - Starved ones stay at 3, the others up by one.
+     - Takes the bank. ``setup_ready`` rises in the next cycle if it was low.
+   * - 10. A write in its fifth or sixth cycle of waiting at another bank
+     - No effect on this bank.
+     - No effect.
+     - No effect.
+     - Blocks its own bank only.
+   * - 11. A core reset while counters are set
+     - None, because ``req_valid`` is low during the reset.
+     - 0 on every bank.
+     - 0 for every cluster.
+     - A waiting write, put off or not, is lost with the primitive store's contents.
+   * - 12. A request in the first cycle after a core reset ends
+     - As in the base revision, scanning from cluster 0.
+     - Winner plus one.
+     - Refused ones 1. No cluster is starved before its fourth cycle of requesting.
+     - No write waits, because the setup port was in reset too.

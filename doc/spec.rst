@@ -15,6 +15,11 @@ components a cycle. With ``LANES = 1`` that is one pixel a cycle at one four-com
 attribute, which is the rate of 1 Gpixel/s that sets the clock. The ports, bit layouts and
 registers are given in the interface document (doc/interface.rst).
 
+The RTL is frozen at commit dc325ae. From then on an RTL change is made only for a
+report, a review finding or a failing test, named in its commit message, and the revision
+with starvation priority is a patch in eco/ (section Starvation priority). The die outline
+of each level is one of the specification's limits from the freeze on (signoff/).
+
 
 Units
 =====
@@ -190,6 +195,9 @@ The words of one bank are written in order. A word waits for its bank from the c
 its C beat is taken on the setup port, or from the cycle after the previous word for the same
 bank is written, whichever is later. It is written at the latest in its fifth cycle of
 waiting. The setup port may hold ``setup_ready`` low while words wait.
+
+In the revision with starvation priority a starved cluster changes rules 1 and 2, and a word
+can wait one cycle longer (section Starvation priority).
 
 Any restructuring of the loop logic keeps these grants cycle-exact against the reference
 model.
@@ -390,11 +398,25 @@ Chains  Clock    Flops
 ======= ======== ========================================
 
 Shift runs at 100 MHz with ``scan_en`` high. The chains of a level are balanced, and the
-shift length is that of the longest chain, to be recorded in runs/ after stitching.
+shift length is that of the longest chain. The top's three ``clk`` chains are longer than
+the clusters' because the top holds more flops than a cluster. The lengths below were traced
+on the netlists of runs/viu_top_route3.rst.
+
+=========== ====================== ==========
+Chains      Flops each             Clock
+=========== ====================== ==========
+0 to 7      2,306 or 2,307         ``clk``
+8 to 10     2,927 to 2,929         ``clk``
+11          93                     ``hclk``
+=========== ====================== ==========
+
+The block has 27,330 scan flops. A pattern therefore takes 2,929 shift cycles, 29.3 us at
+100 MHz, with the unload of one pattern overlapped with the load of the next.
 
 Clock gates are ``ICGx1`` cells behind the wrapper ``viu_clock_gate``, with the test enable
 on ``scan_en`` so that gated flops shift. They serve wide registers that load on a
-qualifier. A gated clock remains part of its clock's tree and is balanced with it.
+qualifier. With ``scan_en`` low, a gated clock stays low in every cycle whose enable is low
+when the clock rises. A gated clock remains part of its clock's tree and is balanced with it.
 
 
 Floorplan
@@ -540,6 +562,13 @@ the SRAMs' M4 rails through stacked vias. Each SRAM is taken at 3 mW, so a clust
 9 mW of SRAM power and the top 27 mW. Logic power comes from the activity of the sustained
 workload.
 
+The parent's grid feeds the block at its M9 supply pins, which are the mesh straps
+themselves. Each rail has straps 1.6 um wide at a pitch of 21.6 um, VDD and VSS alternating
+every 10.8 um, over the full height of the L (24 pin shapes a rail in the final DEF of
+runs/viu_top_route3.rst). The top's drop figure takes every one of these shapes as an ideal
+supply over its whole length, so the parent must contact each strap, and its own drop up to
+the straps comes on top of the block's 2.5%.
+
 
 Timing budgets
 ==============
@@ -576,10 +605,12 @@ starvation priority, two gate levels, 60 to 80 ps, derated                  63 t
 slack of the revision with starvation priority                              33 to 54
 =========================================================================== ==========
 
-The base revision must close the loop with at least 80 ps of slack. If placed timing shows
-that it cannot, the next-request select is mirrored at the hub from candidates that the
-cluster sends a cycle ahead, so that the loop closes inside the top. The port behavior stays
-cycle-exact either way.
+The base revision must close the loop with at least 100 ps of slack, which covers the 84 ps
+that the starvation priority's two gate levels take at most, derated, with a margin of 16 ps.
+If placed timing shows that it cannot, the next-request select is mirrored at the hub from
+candidates that the cluster sends a cycle ahead, so that the loop closes inside the top. The
+port behavior stays cycle-exact either way. The routed base top of runs/viu_top_route3.rst
+closes the loop with +178.6 ps in flat timing.
 
 Top ports
 ---------
@@ -669,21 +700,123 @@ Starvation priority
 
 A later revision adds starvation priority to the arbiter as an ECO on the frozen base
 database. The base revision goes without it until the shader core's performance model
-decides, so both revisions are delivered.
+decides, so both revisions are delivered. The base revision's sources and rules stay as
+they are, and the revision with starvation priority is built from a patch in eco/ that make
+applies to a copy of the base sources. The reference model holds both rules and takes the
+starvation rule when the define ``VIU_STARVATION`` is set.
 
-Each cluster gets a 2-bit refusal counter. A refusal is any cycle with ``req_valid`` high and
+Each cluster has a 2-bit refusal counter. A refusal is a cycle with ``req_valid`` high and
 ``req_grant`` low, including a cycle in which a setup write blocks the bank. The counter
-clears on a grant and saturates at 3. A cluster whose counter reads 3, because it was refused in
-each of the three cycles before, is starved and wins its bank ahead of the round-robin
-pointer. Among starved clusters on one bank the round-robin order from the pointer decides. The merge and the pointer update are
-unchanged. A starved cluster also wins against a setup write in its fifth cycle of waiting,
-and the write then takes the bank in the next cycle, blocking all reads there.
+counts refusals up to 3 and holds there. It clears in a cycle in which the cluster is
+granted, in a cycle with ``req_valid`` low and in a core reset. A cluster whose counter
+reads 3 has been refused in each of the three cycles before and is starved.
 
-Round robin alone never refuses a held request more than three times in a row, so the
-revision grants differently from the base only after a cycle blocked by a setup write. Its
-tests must build that case.
+In each cycle, for each bank ``b`` separately, rules 1 and 2 of section Request-grant loop
+are replaced by these:
 
-The change adds eight flops and about two gate levels in the loop, at most 150 cells and at
-most 400 moved, all at the top. The clusters and the clock tree stay frozen. The new flops
+1. If a setup write to bank ``b`` was put off in the cycle before, no read is granted at
+   ``b``, not even to a starved cluster. The write takes the bank in this cycle, its sixth
+   of waiting, and the pointer is unchanged.
+2. Otherwise, if starved clusters request bank ``b``, they are scanned from ``ptr[b]``
+   upward, modulo 4, and the first one wins ahead of every cluster that is not starved. It
+   wins also when a setup write to ``b`` is in its fifth cycle of waiting, and that write is
+   then put off to the next cycle.
+3. Otherwise base rules 1 and 2 apply.
+
+The merge, the pointer update and the write in a cycle without a read (base rules 3 to 5)
+are unchanged. Every candidate on a starved winner's word is granted with it, and the
+pointer moves to the winner plus one. Banks stay independent, so starved clusters on
+different banks do not affect each other. A core reset clears the counters with the
+pointers, and a write that was put off is lost with the rest of the primitive store. The
+first requests after the reset are therefore arbitrated as in the base revision.
+
+The primitive store counts a write's cycles of waiting in a 3-bit count. In the base revision
+the count stops at 4, so the fifth and sixth cycles look alike and ``bank_block`` is high in
+both. In the revision with starvation priority the count runs to 5, and the store gives the
+arbiter a second signal, ``bank_due``, for rule 1. The arbiter grants no read on a bank whose
+``bank_due`` is high, starved clusters included. On a bank whose ``bank_block`` alone is high
+it grants only a starved winner and the candidates on its word.
+
+================ ===== ======================================================================
+Signal           Width Meaning, bit ``b`` for bank ``b``
+================ ===== ======================================================================
+``bank_block``   4     a write to the bank is in its fifth or sixth cycle of waiting, from a
+                       register
+``bank_due``     4     a write to the bank is in its sixth cycle of waiting, put off in the
+                       cycle before (revision with starvation priority only)
+================ ===== ======================================================================
+
+``bank_due`` is decoded from the wait count, the pending flag and the bank of the waiting
+word, which are all registers, so it needs no flop of its own. Its path starts at registers
+of the top and is not part of the loop. The change therefore adds exactly eight flops, the
+four 2-bit refusal counters, and about two gate levels in the loop, at most 150 cells and
+at most 400 moved, all at the top. The clusters and the clock tree stay frozen. The new flops
 join existing clock leaves at the hub and a scan chain at the insertion point next to the
-arbiter.
+arbiter. The reference model keeps a flag ``write_due`` for each bank in its own state, set
+when a starved winner puts a write off, and applies rule 1 from it.
+
+Behavior at the arbiter's ports
+-------------------------------
+
+At its own ports the arbiter can meet a requester that raises a new request in the cycle
+after its grant. With such requesters a setup word is written at the latest in its sixth
+cycle of waiting, one cycle later than in the base revision. ``setup_ready`` is low while a
+word waits and the next beat is an A beat, and it rises in the cycle after the write as in
+the base revision, so it could then stay low for six cycles after a C beat instead of five.
+
+The next word's A beat is taken only after the write, so the blocks of successive words at
+one bank are at least eight cycles apart. At most two clusters are then starved on one bank
+at once, and a held request is refused at most six cycles in a row. The base revision refuses
+it at most four times, three by round robin and one by a write. The priority bounds the wait
+of a request that a block has left behind the pointer, but a starved winner also moves the
+pointer past the clusters between, and that makes the worst case longer. The model's test
+checks both figures over every request pattern at one bank.
+
+Round robin alone refuses a held request at most three times in a row and then grants it,
+so without blocks a cluster whose counter reads 3 is always first from the pointer. The two
+revisions therefore first differ in a cycle in which a write is in its fifth cycle of
+waiting, or in one of the three cycles after it. The blocked cycle itself can differ. A
+cluster that wins in cycle ``t - 4``, requests again in ``t - 3`` and is refused there and in
+the next two cycles by the three other clusters is starved in ``t``. If a write to its bank
+is in its fifth cycle of waiting in ``t``, the base revision grants nothing and takes the
+write, while the revision with starvation priority grants the cluster and puts the write off.
+
+Behavior at the ports of viu_top
+--------------------------------
+
+With the frozen clusters the revision grants exactly as the base revision, cycle by cycle,
+so none of the figures above is reached at the ports of ``viu_top``. A cluster's request
+register clears on a grant and takes a new request only while it is empty
+(``viu_cluster_request``), so ``req_valid`` is low for at least one cycle after every grant.
+
+Take a cluster ``c`` that the base revision refuses at bank ``b`` in cycles ``t - 3``,
+``t - 2`` and ``t - 1``. In each of these cycles that is not blocked, a read is granted at
+``b`` to a winner ahead of ``c`` from the pointer, and the pointer moves past it. The winners
+therefore follow each other in scan order from the pointer of ``t - 3``, all before ``c``.
+
+- If none of the cycles ``t - 3`` to ``t`` is blocked, the three winners are the three other
+  clusters in order from the pointer, and in ``t`` the pointer is on ``c``.
+- A write blocks its bank only after reads were granted there in each of the four cycles
+  before. A block in any of the cycles ``t - 3`` to ``t`` therefore means a read in ``t - 4``
+  for some cluster ``w``, and ``w`` is not ``c``, because the request of ``c`` is high in
+  ``t - 3``. The pointer in ``t - 3`` is ``w + 1``, and every winner that refuses ``c``
+  lies strictly between ``w`` and ``c``, where there is room for two clusters. Cycle ``t``
+  cannot be blocked, because ``c`` would then need three such winners. The block falls in
+  exactly one of the cycles ``t - 3`` to ``t - 1``, since a second one would fall among the
+  reads before the first, and the two winners leave the pointer on ``c`` in ``t``.
+
+A cluster refused three cycles in a row is thus first from the pointer in the next cycle, on
+a bank that is not blocked, and it is granted by round robin. That is the cycle in which its
+refusal counter first reads 3, so the starvation rule picks the same winner and no write is
+put off. Applied cycle by cycle from a core reset, this keeps the two revisions identical at
+every port of ``viu_top``, ``setup_ready`` and the registers included. There, both revisions
+refuse a held request at most three cycles in a row, have at most one starved cluster on a
+bank, and write a setup word at the latest in its fifth cycle of waiting.
+
+The revision is delivered all the same, as the ECO orders it, because the shader core's
+performance model may call for clusters that request again straight after a grant. Its
+behavior is verified at the arbiter's own ports by a testbench of the patched arbiter against
+the model of that revision (``make arb-eco-test``, run in the revision with starvation
+priority). Its stimuli raise new requests straight after a grant and contain setup-write
+blocks, and it drives ``bank_due`` from the model's ``write_due`` flags. At the top, every
+bench run must pass on both revisions, unchanged.

@@ -114,6 +114,9 @@ endef
 
 $(foreach level,viu_cluster viu_top,$(eval $(call gds_rule,$(level))))
 
+include eco/eco.mk eco/eco_tests.mk
+include flow/handoff.mk
+
 # timing views of a hardened level, one session a corner, from constraints without drivers
 build/%/views/views.sdc: constraints/%.sdc
 	mkdir -p $(@D)
@@ -172,7 +175,7 @@ ci-signoff:
 CI_STEPS := ci-signoff \
 	model-test arb-test arb-model-eco-test fp-units-test \
 	ci-flow ci-early-viu_cluster ci-early-viu_top \
-	viu_cluster-floorplan-check floorplan-check-test
+	viu_cluster-floorplan-check floorplan-check-test pin-order-test
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
@@ -191,14 +194,23 @@ ci:
 clean-%:
 	rm -rf build/$* build/synth/$*
 
-# every level from a clean checkout to GDS, then the sign-off runs and the project's own
-# checks, each of them run whatever the others gave
-.PHONY: signoff
-signoff: viu_cluster-views viu_cluster-final viu_top-final
+# Every level from a clean checkout to GDS, then the sign-off runs and the project's own
+# checks, each of them run whatever the others gave. The revision with starvation
+# priority follows the base, whose routed database it starts from.
+.PHONY: signoff signoff-base signoff-eco
+signoff: signoff-base signoff-eco
+
+signoff-base: viu_cluster-views viu_cluster-final viu_top-final
 	status=0; \
 	signoff run signoff/viu_cluster.toml -j $(THREADS) || status=1; \
 	signoff run signoff/viu_top.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+signoff-eco: viu_top_eco-final
+	status=0; \
+	signoff run signoff/viu_top_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-eco arb-eco-test || status=1; \
 	exit $$status
 
 # layout picture of a level's final DEF, for the run records

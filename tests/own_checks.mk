@@ -4,12 +4,20 @@ OWN_BUILD ?= build/own_checks
 OWN_SIM_SECONDS ?= 1800
 OWN_TIMING_SECONDS ?= 1800
 
-.PHONY: own-checks own-checks-test scan-check-test xprop-check-test timing-check-test target-check-test
+.PHONY: own-checks own-checks-eco own-checks-test scan-check-test xprop-check-test timing-check-test target-check-test
 
 own-checks: viu_cluster-scan-check viu_top-scan-check rtl-xprop-check viu_top-xprop-check \
 	viu_top-timing-check viu_top-target-check viu_cluster-floorplan-check viu_top-floorplan-check
 
+# the revision with starvation priority, on its own netlist and parasitics
+own-checks-eco: viu_top_eco-scan-check eco_rtl-xprop-check viu_top_eco-xprop-check \
+	viu_top_eco-timing-check viu_top_eco-target-check
+
 own-checks-test: scan-check-test xprop-check-test timing-check-test target-check-test
+
+# top module of each level that the checks name, where it differs from the level
+OWN_TOP_viu_top_eco := viu_top
+own_top = $(or $(OWN_TOP_$(1)),$(1))
 
 # Items of one or more logs and their total. A log without its summary line,
 # from a crash or a time-out, counts as a failure, and so does a tool that
@@ -35,6 +43,7 @@ endef
 # final netlists of each level, the cluster's linked into the top
 FINAL_NETLISTS_viu_cluster := build/viu_cluster/6_final.v
 FINAL_NETLISTS_viu_top := build/viu_top/6_final.v build/viu_cluster/6_final.v
+FINAL_NETLISTS_viu_top_eco := build/viu_top_eco/6_final.v build/viu_cluster/6_final.v
 
 # The kit's cell models are RVT alone, and every threshold shares their function,
 # so netlists are simulated as copies with every cell renamed to RVT.
@@ -46,11 +55,12 @@ endef
 
 # scan shift through every chain of a level's final netlist
 SCAN_DEFINES_viu_top := SCAN_TOP
+SCAN_DEFINES_viu_top_eco := SCAN_TOP
 
 %-scan-check: $$(FINAL_NETLISTS_$$*) scripts/scan_chains.tcl scripts/read_netlist.tcl tests/scan_shift_tb.sv
 	rm -rf $(OWN_BUILD)/scan/$*
 	mkdir -p $(OWN_BUILD)/scan/$*
-	tclsh scripts/scan_chains.tcl $* $(OWN_BUILD)/scan/$* $(FINAL_NETLISTS_$*) > $(OWN_BUILD)/scan/$*/trace.log 2>&1; \
+	tclsh scripts/scan_chains.tcl $(call own_top,$*) $(OWN_BUILD)/scan/$* $(FINAL_NETLISTS_$*) > $(OWN_BUILD)/scan/$*/trace.log 2>&1; \
 	  echo "exit status $$?" >> $(OWN_BUILD)/scan/$*/trace.log
 	@$(call judge_logs,$(OWN_BUILD)/scan/$*/trace.log)
 	$(call rvt_copy,$(FINAL_NETLISTS_$*),$(OWN_BUILD)/scan/$*/netlist.v)
@@ -80,12 +90,16 @@ XPROP_RTL = $(RTL) models/ICGx1_ASAP7_75t_R.sv models/fakeram7_64x256.sv
 XPROP_NETLISTS_rtl :=
 XPROP_NETLISTS_viu_cluster := $(FINAL_NETLISTS_viu_cluster)
 XPROP_NETLISTS_viu_top := $(FINAL_NETLISTS_viu_top)
+XPROP_NETLISTS_eco_rtl :=
+XPROP_NETLISTS_viu_top_eco := $(FINAL_NETLISTS_viu_top_eco)
 XPROP_FILES_rtl = $(XPROP_RTL)
 XPROP_FILES_viu_cluster = $(KIT_MODELS) $(filter-out rtl/viu_cluster.sv,$(RTL)) models/fakeram7_64x256.sv \
 	$(OWN_BUILD)/xprop/viu_cluster/netlist.v
 XPROP_FILES_viu_top = $(KIT_MODELS) models/fakeram7_64x256.sv $(OWN_BUILD)/xprop/viu_top/netlist.v
+XPROP_FILES_eco_rtl = $(ECO_RTL) models/ICGx1_ASAP7_75t_R.sv models/fakeram7_64x256.sv
+XPROP_FILES_viu_top_eco = $(KIT_MODELS) models/fakeram7_64x256.sv $(OWN_BUILD)/xprop/viu_top_eco/netlist.v
 
-%-xprop-check: $$(XPROP_NETLISTS_$$*) $$(XPROP_RTL) tests/xprop_tb.sv
+%-xprop-check: $$(XPROP_NETLISTS_$$*) $$(XPROP_RTL) $$(if $$(filter eco_rtl,$$*),$$(ECO_RTL)) tests/xprop_tb.sv
 	rm -rf $(OWN_BUILD)/xprop/$*
 	mkdir -p $(OWN_BUILD)/xprop/$*
 	$(if $(XPROP_NETLISTS_$*),$(call rvt_copy,$(XPROP_NETLISTS_$*),$(OWN_BUILD)/xprop/$*/netlist.v))
@@ -112,29 +126,32 @@ xprop-check-test: rtl/viu_reset_pipe.sv
 TIMING_FROM ?= signoff
 SIGNOFF_OUT_viu_cluster := build/signoff/viu_cluster
 SIGNOFF_OUT_viu_top := build/signoff/viu_top-base
+SIGNOFF_OUT_viu_top_eco := build/signoff/viu_top-eco
 CORNER_TAG_slow := SS
 CORNER_TAG_fast := FF
 timing_netlist = $(if $(filter flow,$(TIMING_FROM)),build/$(1)/6_final.v,$(SIGNOFF_OUT_$(1))/layout/final.v)
 timing_spef = $(if $(filter flow,$(TIMING_FROM)),build/$(1)/6_final.spef,$(SIGNOFF_OUT_$(1))/parasitics/$(CORNER_TAG_$(2)).spef)
 TIMING_NETLISTS_viu_cluster = $(call timing_netlist,viu_cluster)
 TIMING_NETLISTS_viu_top = $(call timing_netlist,viu_top) $(TIMING_NETLISTS_viu_cluster)
-timing_blocks = $(if $(filter viu_top,$(1)),viu_cluster $(call timing_spef,viu_cluster,$(2)))
+TIMING_NETLISTS_viu_top_eco = $(call timing_netlist,viu_top_eco) $(TIMING_NETLISTS_viu_cluster)
+timing_blocks = $(if $(filter viu_top%,$(1)),viu_cluster $(call timing_spef,viu_cluster,$(2)))
 
 # targets of the specification
 SKEW_LIMIT_PS := 100
 LOOP_SKEW_LIMIT_PS := 30
 LOOP_SLACK_PS := 100
+LOOP_SLACK_PS_viu_top_eco := 0
 
 define timing_session
 $(call time_session,scripts/flat_timing.tcl,$(OWN_BUILD)/timing/$(1)/$(2)_$(3).log,\
-  TIMING_TOP=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_SDC=constraints/$(1).sdc \
+  TIMING_TOP=$(call own_top,$(1)) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_SDC=constraints/$(call own_top,$(1)).sdc \
   TIMING_NETLISTS="$(TIMING_NETLISTS_$(1))" TIMING_SPEF=$(call timing_spef,$(1),$(3)) \
   TIMING_BLOCKS="$(call timing_blocks,$(1),$(3))" TIMING_SKEW_LIMIT=$(SKEW_LIMIT_PS) \
-  TIMING_LOOP_SKEW_LIMIT=$(LOOP_SKEW_LIMIT_PS) TIMING_LOOP_SLACK=$(LOOP_SLACK_PS)); \
+  TIMING_LOOP_SKEW_LIMIT=$(LOOP_SKEW_LIMIT_PS) TIMING_LOOP_SLACK=$(or $(LOOP_SLACK_PS_$(1)),$(LOOP_SLACK_PS))); \
   echo "exit status $$?" >> $(OWN_BUILD)/timing/$(1)/$(2)_$(3).log
 endef
 
-%-timing-check: scripts/flat_timing.tcl constraints/%.sdc
+%-timing-check: scripts/flat_timing.tcl constraints/$$(call own_top,$$*).sdc
 	rm -rf $(OWN_BUILD)/timing/$*
 	mkdir -p $(OWN_BUILD)/timing/$*
 	@echo "timing sessions of $* in func and shift, slow and fast, logs in $(OWN_BUILD)/timing/$*"
@@ -156,10 +173,11 @@ timing-check-test: $(TIMING_NETLISTS_viu_cluster)
 # SLVT share of each level's final netlist, and the top's outline from its DEF
 SLVT_LIMIT_PCT := 25
 TARGET_DIE_viu_top := build/viu_top/6_final.def
+TARGET_DIE_viu_top_eco := build/viu_top_eco/6_final.def
 
 %-target-check: $$(FINAL_NETLISTS_$$*) $$(TARGET_DIE_$$*) scripts/check_targets.tcl scripts/read_netlist.tcl
 	mkdir -p $(OWN_BUILD)/targets
-	tclsh scripts/check_targets.tcl $* $(FINAL_NETLISTS_$*) -slvt $(SLVT_LIMIT_PCT) $(addprefix -die ,$(TARGET_DIE_$*)) \
+	tclsh scripts/check_targets.tcl $(call own_top,$*) $(FINAL_NETLISTS_$*) -slvt $(SLVT_LIMIT_PCT) $(addprefix -die ,$(TARGET_DIE_$*)) \
 	  > $(OWN_BUILD)/targets/$*.log 2>&1; echo "exit status $$?" >> $(OWN_BUILD)/targets/$*.log
 	@$(call judge_logs,$(OWN_BUILD)/targets/$*.log)
 

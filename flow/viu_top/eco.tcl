@@ -1,0 +1,184 @@
+set ::clock_tree_built 1
+set corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/common/report.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/viu_top/chains.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the loop needs no reserve in this revision, only a met cycle
+release_loop_margin
+
+# cells of the base revision, with their places and placement states
+set base [dict create]
+foreach inst [$block getInsts] {
+  dict set base [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+
+# The changed logic comes in from the netlist of this revision, which has the base's
+# scan flops and chains, so that only the arbiter's new logic differs. Cells that
+# still serve keep their places and wires.
+remove_fillers
+global_route -start_incremental
+puts "nets with other pins: [update_netlist $::env(ECO_NETLIST)]"
+read_constraints
+add_flow_constraints
+release_loop_margin
+
+proc added_insts {} {
+  lmap inst [$::block getInsts] {expr {[dict exists $::base [$inst getName]] ? [continue] : $inst}}
+}
+
+# new flops: scan twins, in the order of their place
+puts "new scan flops: [scan_swap scan_en]"
+set flops [lmap inst [added_insts] {expr {[$inst findITerm SI] ne "NULL" ? $inst : [continue]}}]
+set flops [scan_order $flops 2]
+
+# a leaf of the clk tree that no clock gate stands above
+proc free_running {leaf} {
+  set net $leaf
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getBTermCount] > 0} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [pass_cell $driver] eq ""} {
+      return 0
+    }
+    set net [[lindex [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+  }
+  return 0
+}
+
+# Each new flop joins the free-running clock leaf of the nearest flop of the base
+# revision, at most two a leaf, so that no leaf of the frozen tree gains more than the
+# spare fanout that the base revision keeps.
+set base_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && [dict exists $base [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    lappend base_flops $inst
+  }
+}
+set free_leaves [dict create]
+set joined [dict create]
+foreach flop $flops {
+  lassign [$flop getLocation] x y
+  set nearest {}
+  foreach inst $base_flops {
+    lassign [$inst getLocation] bx by
+    lappend nearest [list [expr {abs($bx - $x) + abs($by - $y)}] $inst]
+  }
+  set nearest [lsort -integer -index 0 $nearest]
+  foreach entry $nearest {
+    set leaf [[[lindex $entry 1] findITerm CLK] getNet]
+    if {![dict exists $free_leaves [$leaf getName]]} {
+      dict set free_leaves [$leaf getName] [free_running $leaf]
+    }
+    if {![dict get $free_leaves [$leaf getName]]} continue
+    if {![dict exists $joined [$leaf getName]] || [dict get $joined [$leaf getName]] < 2} {
+      break
+    }
+  }
+  set clock_pin [$flop findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  dict incr joined [$leaf getName]
+
+  # the scan enable of the nearest flop, a leaf of the enable's buffer tree
+  set enable [[[lindex $nearest 0 1] findITerm SE] getNet]
+  [$flop findITerm SE] disconnect
+  [$flop findITerm SE] connect $enable
+  puts "[$flop getName]: clock leaf [$leaf getName], scan enable [$enable getName]"
+}
+
+# The new flops go into the top chain next to the arbiter, ahead of the arbiter flop
+# nearest to them.
+set x 0
+set y 0
+foreach flop $flops {
+  lassign [$flop getLocation] fx fy
+  incr x $fx
+  incr y $fy
+}
+set x [expr {$x / [llength $flops]}]
+set y [expr {$y / [llength $flops]}]
+set nearest {}
+foreach inst $base_flops {
+  if {![string match u_arbiter.* [$inst getName]]} continue
+  lassign [$inst getLocation] bx by
+  lappend nearest [list [expr {abs($bx - $x) + abs($by - $y)}] $inst]
+}
+set after [lindex [lsort -integer -index 0 $nearest] 0 1]
+set head [[$after findITerm SI] getNet]
+puts "chain insertion: [restitch $head [$after findITerm SI] $flops] flops ahead of [$after getName]"
+
+# Only new and resized cells move: the base's others are locked while the placer
+# legalizes.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base $name] && [lindex [dict get $base $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $base [$inst getName]]} {
+    $inst setPlacementStatus [lindex [dict get $base [$inst getName]] 1]
+  }
+}
+check_placement
+
+# nets whose pins changed lose their wires and are routed again
+foreach inst [added_insts] {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+
+# The routed repair of the base revision, then fill. The clock tree is frozen, so its
+# buffers and gates are left out of the repair.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend clock_cells [[$term getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells [lsort -unique $clock_cells]]
+puts "clock tree cells kept: [llength [lsort -unique $clock_cells]]"
+source $::env(ROUTED_REPAIR)
+filler_placement $fill_masters
+global_connect
+check_placement
+
+set moved 0
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $base [$inst getName]]} {
+    incr added
+  } elseif {[$inst getLocation] ne [lindex [dict get $base [$inst getName]] 0]} {
+    incr moved
+  }
+}
+puts "cells added $added, moved $moved, against the base revision"
+
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/6_final.spef
+}
+report_stage 6_final
+report_loop 6_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators

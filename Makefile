@@ -12,7 +12,7 @@ empty :=
 space := $(empty) $(empty)
 
 .PHONY: all ci ci-flow ci-early-viu_cluster ci-early-viu_top
-.SECONDARY:
+.NOTINTERMEDIATE:
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 

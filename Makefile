@@ -175,7 +175,7 @@ ci-signoff:
 CI_STEPS := ci-signoff \
 	model-test arb-test arb-model-eco-test fp-units-test \
 	ci-flow ci-early-viu_cluster ci-early-viu_top \
-	viu_cluster-floorplan-check floorplan-check-test pin-order-test
+	viu_cluster-floorplan-check floorplan-check-test pin-order-test clock-gate-check
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \

@@ -2,7 +2,8 @@ BENCH_BUILD ?= build/bench
 BENCH_VERILATOR ?= verilator
 BENCH_RTL = rtl/viu_pkg.sv $(filter-out rtl/viu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS = $(sort $(wildcard models/*.sv))
-BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) tb/viu_ref_pkg.sv tb/viu_tb.sv
+BENCH_EXTRA ?=
+BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) tb/viu_ref_pkg.sv tb/viu_tb.sv $(BENCH_EXTRA)
 BENCH_PERIOD ?= 1.0
 
 # the runs of designs/viu_top.json, one plusargs entry each

@@ -4,16 +4,17 @@ OWN_BUILD ?= build/own_checks
 OWN_SIM_SECONDS ?= 1800
 OWN_TIMING_SECONDS ?= 1800
 
-.PHONY: own-checks own-checks-eco own-checks-test scan-check-test xprop-check-test timing-check-test target-check-test
+.PHONY: own-checks own-checks-eco own-checks-test clock-gate-check clock-gate-check-test scan-check-test xprop-check-test timing-check-test target-check-test
 
 own-checks: viu_cluster-scan-check viu_top-scan-check rtl-xprop-check viu_top-xprop-check \
-	viu_top-timing-check viu_top-target-check viu_cluster-floorplan-check viu_top-floorplan-check
+	viu_top-timing-check viu_top-target-check viu_cluster-floorplan-check viu_top-floorplan-check \
+	clock-gate-check
 
 # the revision with starvation priority, on its own netlist and parasitics
 own-checks-eco: viu_top_eco-scan-check eco_rtl-xprop-check viu_top_eco-xprop-check \
 	viu_top_eco-timing-check viu_top_eco-target-check
 
-own-checks-test: scan-check-test xprop-check-test timing-check-test target-check-test
+own-checks-test: scan-check-test xprop-check-test timing-check-test target-check-test clock-gate-check-test
 
 # top module of each level that the checks name, where it differs from the level
 OWN_TOP_viu_top_eco := viu_top
@@ -191,3 +192,22 @@ target-check-test: build/viu_cluster/6_final.v tests/cases/die_rectangle.def
 	grep -E '^FAIL slvt viu_cluster: ' $(OWN_BUILD)/planted/targets/check.log
 	grep -E '^FAIL die: ' $(OWN_BUILD)/planted/targets/check.log
 	grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(OWN_BUILD)/planted/targets/check.log
+
+# Every bench run with a checker bound to the clock-gate cells. The sign-off bench may
+# not reach inside the design, so the checker runs in a build of its own.
+clock-gate-check:
+	$(MAKE) --no-print-directory bench BENCH_BUILD=$(OWN_BUILD)/clock_gate BENCH_EXTRA=tests/clock_gate_check.sv
+
+# The gate of each wrapper takes its test enable inverted, so that its clock runs
+# while its enable is low.
+clock-gate-check-test: rtl/viu_clock_gate.sv
+	rm -rf $(OWN_BUILD)/planted/clock_gate
+	mkdir -p $(OWN_BUILD)/planted/clock_gate
+	perl -pe 's/\.SE(\s*)\(test_enable\)/.SE$$1(!test_enable)/ and $$done = 1; END { exit !$$done }' \
+	  $< > $(OWN_BUILD)/planted/clock_gate/viu_clock_gate.sv
+	! $(MAKE) --no-print-directory bench BENCH_BUILD=$(OWN_BUILD)/planted/clock_gate/bench \
+	  BENCH_EXTRA=tests/clock_gate_check.sv \
+	  BENCH_RTL="rtl/viu_pkg.sv $(filter-out rtl/viu_pkg.sv $<,$(sort $(wildcard rtl/*.sv))) $(OWN_BUILD)/planted/clock_gate/viu_clock_gate.sv" \
+	  > $(OWN_BUILD)/planted/clock_gate/check.log 2>&1
+	grep -l 'test enable is 1 in functional mode' $(OWN_BUILD)/planted/clock_gate/bench/*.log
+	grep -E '^FAIL  test=' $(OWN_BUILD)/planted/clock_gate/check.log

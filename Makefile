@@ -168,12 +168,16 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 ci-signoff-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(THREADS) --out build/ci/signoff/$*
 
+# the revision with starvation priority, on the patched copy of the sources
+ci-signoff-viu_top_eco: eco-sources
+	signoff run signoff/viu_top_eco.toml --only lock,design,bench -j $(THREADS) --out build/ci/signoff/viu_top_eco
+
 ci-signoff:
-	$(MAKE) --no-print-directory -j 2 ci-signoff-viu_top ci-signoff-viu_cluster
+	$(MAKE) --no-print-directory -j 3 ci-signoff-viu_top ci-signoff-viu_cluster ci-signoff-viu_top_eco
 
 # Every step runs even after one has failed, so that a landing shows all its faults.
 CI_STEPS := ci-signoff \
-	model-test arb-test arb-model-eco-test fp-units-test \
+	model-test arb-test arb-model-eco-test arb-eco-test fp-units-test \
 	ci-flow ci-early-viu_cluster ci-early-viu_top \
 	viu_cluster-floorplan-check floorplan-check-test pin-order-test clock-gate-check
 

@@ -134,7 +134,8 @@ not yet shown to be covered.
        the patched arbiter against the model of that revision, with a write block that makes
        the revision grant differently from the base. Every top-level bench run on both
        revisions, where the two must not differ (row 17).
-     - not yet run
+     - passes: ``make arb-eco-test`` over seeds 1 to 3 (7,434 to 7,548 grants changed by the
+       priority in 200,000 cycles each), and the twelve top-level runs on both revisions
    * - 12
      - The top's own logic was estimated at 20,000 cells, but the dispatcher's arithmetic
        (five multipliers and two adders a pixel) and the crossbar suggest about 30,000.
@@ -216,7 +217,7 @@ not yet shown to be covered.
      - ``make arb-eco-test``, run in the revision with starvation priority, with requests
        that rise again in the cycle after their grant and with setup-write blocks. Every
        top-level bench run on both revisions, unchanged.
-     - not yet run
+     - passes: ``make arb-eco-test`` and the twelve top-level runs on both revisions
    * - 18
      - The specification said that the revision differs from the base only after a cycle
        blocked by a setup write. At the arbiter's own ports a cluster that wins in cycle
@@ -228,7 +229,7 @@ not yet shown to be covered.
      - The revisions first differ in a cycle in which a write is in its fifth cycle of
        waiting, or in one of the three cycles after it.
      - ``make arb-eco-test``, with this case.
-     - not yet run
+     - passes (cases 1 and 4)
    * - 19
      - The arbiter could not tell a write's sixth cycle of waiting from its fifth. The base
        wait count stops at 4, because its increment needs ``!write_wait_q[2]``, and
@@ -241,11 +242,12 @@ not yet shown to be covered.
        clusters included. ``bank_due`` is decoded from registers, so the change adds exactly
        the eight flops of the refusal counters. The model keeps its own ``write_due`` flags
        for the same rule.
-     - ``make arb-eco-test``, which drives ``bank_due`` from the model's ``write_due``
-       flags. The store's own decode of ``bank_due`` is never reached with the frozen
-       clusters, so it is covered only by the equivalence of the revision's netlist with its
-       RTL.
-     - not yet run
+     - ``make arb-eco-test``, which drives ``bank_due`` from its own model of the waiting
+       write and checks it against the model's ``write_due`` flags in every cycle.
+       The store's own decode of ``bank_due`` is never reached with the frozen clusters, so it
+       is covered only by the equivalence of the revision's netlist with its RTL.
+     - arbiter: passes; the store's decode: not yet run (no routed netlist of the revision
+       has passed sign-off)
    * - 20
      - The base loop had to keep at least 80 ps of slack (row 5), but the starvation
        priority's two gate levels take up to 84 ps, derated. A base loop that just met the

@@ -773,9 +773,12 @@ pointer past the clusters between, and that makes the worst case longer. The mod
 checks both figures over every request pattern at one bank.
 
 Round robin alone refuses a held request at most three times in a row and then grants it,
-so without blocks a cluster whose counter reads 3 is always first from the pointer. The two
-revisions therefore first differ in a cycle in which a write is in its fifth cycle of
-waiting, or in one of the three cycles after it. The blocked cycle itself can differ. A
+so until a starved cluster has won ahead of the pointer, a cluster whose counter reads 3 is
+always first from the pointer. The two revisions therefore first differ in a cycle in which
+a write is in its fifth cycle of waiting, or in one of the three cycles after it. Once they
+differ, a starved winner ahead of the pointer can leave another cluster starved behind it,
+so grants can go on differing without a further block (for 16 cycles after the last block in
+the random runs of ``make arb-eco-test``). The blocked cycle itself can differ. A
 cluster that wins in cycle ``t - 4``, requests again in ``t - 3`` and is refused there and in
 the next two cycles by the three other clusters is starved in ``t``. If a write to its bank
 is in its fifth cycle of waiting in ``t``, the base revision grants nothing and takes the
@@ -818,5 +821,9 @@ performance model may call for clusters that request again straight after a gran
 behavior is verified at the arbiter's own ports by a testbench of the patched arbiter against
 the model of that revision (``make arb-eco-test``, run in the revision with starvation
 priority). Its stimuli raise new requests straight after a grant and contain setup-write
-blocks, and it drives ``bank_due`` from the model's ``write_due`` flags. At the top, every
-bench run must pass on both revisions, unchanged.
+blocks. The testbench stands in for the primitive store: it drives ``bank_block`` and
+``bank_due`` from its own model of the waiting write, which follows the arbiter's grants, and
+checks ``bank_due`` against the model's ``write_due`` flags in every cycle. Cases with three
+or four clusters starved at once, or starved on two banks at once, cannot arise from one
+setup port and are driven at the arbiter's ports only. At the top, every bench run must pass
+on both revisions, unchanged.

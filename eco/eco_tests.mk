@@ -13,3 +13,8 @@ arb-eco-test: $(MODEL_BUILD)/arb_eco/Varb_eco_tb
 $(MODEL_BUILD)/arb_eco/Varb_eco_tb: $(ECO_ARB_SOURCES)
 	mkdir -p $(MODEL_BUILD)/arb_eco
 	$(VERILATOR) $(MODEL_VFLAGS) +define+VIU_STARVATION --assert --top-module arb_eco_tb --Mdir $(MODEL_BUILD)/arb_eco $^
+
+# every top-level bench run on the revision's RTL, where no run may differ from the base
+.PHONY: eco-bench
+eco-bench: $(ECO_RTL)
+	$(MAKE) --no-print-directory bench BENCH_BUILD=build/bench_eco BENCH_RTL="$(ECO_RTL)"

@@ -10,6 +10,11 @@ endef
 
 # the place-and-route tool's own repair of a routed design, which finish.tcl sources
 export ROUTED_REPAIR := $(CURDIR)/tools/hooks/routed_repair.tcl
+
+# the place-and-route tool's own command that makes a routed design take on a new
+# netlist, which the ECO stage sources
+export TAKE_NETLIST := $(CURDIR)/tools/hooks/take_netlist.tcl
+$(STAMPS)/viu_top_eco.6_final.sum: tools/hooks/take_netlist.tcl
 $(STAMPS)/viu_top.6_final.sum: tools/hooks/routed_repair.tcl
 
 # one stage of place and route: $(1) level, $(2) stage script, $(3) input database or netlist, $(4) log name, $(5) more settings

@@ -17,10 +17,10 @@ foreach inst [$block getInsts] {
 
 # The changed logic comes in from the netlist of this revision, which has the base's
 # scan flops and chains, so that only the arbiter's new logic differs. Cells that
-# still serve keep their places and wires.
+# still serve keep their places and wires (TAKE_NETLIST).
 remove_fillers
 global_route -start_incremental
-puts "nets with other pins: [update_netlist $::env(ECO_NETLIST)]"
+source $::env(TAKE_NETLIST)
 read_constraints
 add_flow_constraints
 release_loop_margin

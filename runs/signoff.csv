@@ -25,7 +25,7 @@ viu_top-base,exceptions,8
 viu_top-base,hold_slack_ns,0.008604
 viu_top-base,max_delays_ns,1
 viu_top-base,period_ns,1
-viu_top-base,power_mw,73.2229
+viu_top-base,power_mw,200.319
 viu_top-base,setup_slack_ns,0.014516
 viu_top-base,synth_cells,39320
 viu_top-base,timed_endpoints,44018

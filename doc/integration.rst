@@ -7,9 +7,9 @@ hardened cluster ``viu_cluster``. The parent places ``viu_top`` as a macro, feed
 supply pins, drives ``clk`` and ``hclk``, and connects the rasterizer and setup unit on the
 west edge, the four register-file ports on the south edge and the fabric's AHB-Lite bus on
 the north edge. The ports and their behavior are specified in doc/interface.rst and the
-design in doc/spec.rst. Figures below name the run that gave them, route 3 of the top
-(runs/viu_top_route3.rst) or the cluster's sign-off 1 (runs/viu_cluster_signoff1.rst). The
-block is not yet signed off.
+design in doc/spec.rst. Figures below come from make signoff 1 (runs/make_signoff1.rst),
+which signed off the base revision at both levels; its databases are those of route 3 of the
+top (runs/viu_top_route3.rst). The revision with starvation priority is not yet signed off.
 
 
 Outline and notch
@@ -17,7 +17,7 @@ Outline and notch
 
 The die is an L, the bounding box of 473.04 x 298.08 um less a notch of 236.52 x 149.04 um
 at the northeast corner, which the texture unit's tag RAMs fill. The L covers 105,753 um2,
-75.0% of its box (route 3, own outline check). The die area polygon of the DEF is, in um:
+75.0% of its box (make signoff 1, own outline check). The die area polygon of the DEF is, in um:
 
 .. code-block:: text
 
@@ -76,12 +76,13 @@ for the top's own nine.
 ========= ============= ====================================== ===========================
 Level     Share         Measured                               Run
 ========= ============= ====================================== ===========================
-cluster   0.5% (3.5 mV) 0.18%                                  cluster sign-off 1
-top       2.0% (14 mV)  1.70% on ``VDD``, 1.53% on ``VSS``     route 3 sign-off
+cluster   0.5% (3.5 mV) 0.18%                                  make signoff 1
+top       2.0% (14 mV)  1.70% on ``VDD``, 1.53% on ``VSS``     make signoff 1
 ========= ============= ====================================== ===========================
 
-The sign-off's power figure is 73.2 mW for the top (route 3) and 31.8 mW for the cluster
-under the sustained workload (cluster sign-off 1).
+The sign-off's power figure under the sustained workload, at the typical corner, is 31.8 mW
+for a cluster and 200.3 mW for the whole block, each cluster counted with its own 31.8 mW
+(make signoff 1).
 
 
 Clocks and resets
@@ -97,7 +98,7 @@ Clock            Pin edge  ``func``            ``shift``    Domain
 The two clocks are asynchronous, and every crossing between them is inside the block. The
 port budgets count from the mean arrival of each clock at the block's registers rather than
 from the clock pin, and the Liberty views carry the clock tree delays. Skew across the
-hierarchy was 81.4 ps at SS (route 3, flat timing), against a limit of 100 ps.
+hierarchy was 81.4 ps at SS (make signoff 1, flat timing), against a limit of 100 ps.
 
 ``rst_n`` is the core reset, active low. It is asynchronous at the pin and passes a two-flop
 synchronizer on ``clk``, so a low pulse of one ``clk`` period or longer is always seen. Its
@@ -163,7 +164,7 @@ Chains  Clock    Flops
 ======= ======== ==============================================================
 
 Shift runs with ``scan_en`` high and both clocks at 100 MHz. ``scan_en`` is held low in
-``func``. The longest chain has 2,929 flops (route 3, scan shift check), so a pattern takes
+``func``. The longest chain has 2,929 flops (make signoff 1, scan shift check), so a pattern takes
 2,929 shift cycles, 29.3 us at 100 MHz. The chain lengths are given in doc/spec.rst
 (section Scan and clock gating).
 
@@ -256,7 +257,7 @@ Estimates
 The SRAMs have a typical timing view only, timed at SS and FF with a 10% derate, and their
 power is taken at 3 mW each. Every figure that includes the SRAMs is therefore an estimate:
 
-- the setup and hold slack of both levels (cluster sign-off 1, route 3), and the flat timing
-  of route 3, since they contain the paths into and out of the SRAMs
+- the setup and hold slack of both levels and the flat timing (make signoff 1), since they
+  contain the paths into and out of the SRAMs
 - the timing models at SS and FF, wherever a path to or from a port passes an SRAM
 - the power figures and the IR drop of both levels, which take 3 mW for each SRAM

@@ -17,13 +17,27 @@ viu_top, route 1, placed   1a28c26  placement     0         0         n/r      n
 viu_top, route 1           1a28c26  sign-off      -0.4      -0.4      -11.4    157      0     n/r
 viu_top, route 2           34a6e68  sign-off      +4.2      0         -2.0     88       0     8,100.4
 viu_top, route 3           622fac7  sign-off      +14.5     0         +8.6     27       0     7,832.4
+viu_top, hold off the loop none     detailed rt.  +10.2     0         +8.0     n/r      0     n/r
+make signoff 1, cluster    ff3e74d  sign-off      +10.8     0         +7.9     n/r      0     3,886.5
+make signoff 1, top        3351b8b  sign-off      +14.5     0         +8.6     27       0     7,832.4
+viu_top ECO, trial 2       b3fc062  ECO, repair   -37.0     -396.5    +9.0     n/r      n/r   n/r
 ========================== ======== ============= ========= ========= ======== ======== ===== ===========
 
 n/r: not recorded in that run. Records: first_synthesis.rst (cell counts and the lane count),
-viu_cluster_signoff1.rst, viu_top_route1.rst, viu_top_route2.rst, viu_top_route3.rst. The trial
+viu_cluster_signoff1.rst, viu_top_route1.rst, viu_top_route2.rst, viu_top_route3.rst,
+make_signoff1.rst (which also holds the attempt to keep hold repair off the loop) and
+viu_top_eco_trial.rst. The trial
 top ran on stand-in cluster views made from the cluster's placed database, before its own views
 existed. Route 1's WNS is the flow's final figure, its hold the sign-off's worst (shift mode,
 FF), and its overflow the global router's before its incremental passes cleared it. Route 2's
 WNS is the flow's final figure after the routed repair, its hold the sign-off's (func and
 shift, FF), and its area the sign-off's cell area. Route 3's WNS and hold are the sign-off's,
 with the flow's final setup at +0.8 ps.
+
+Make signoff 1 built both levels from a clean clone; its databases are byte for byte those of
+route 3, its top row is the second whole run of the top (the first failed only the record of
+power, runs/make_signoff1.rst), and its figures are the sign-off's. The hold attempt ran the
+top's last three stages from route 3's placement and stopped in the last stage on 21 shorts
+at the hub; its figures are those after detailed routing, and its change to the flow was not
+committed. The ECO trial's figures are the
+routed repair's last kept round, and its layout was refused by extraction.

@@ -21,7 +21,8 @@ layout does not yet close, so it is not signed off.
 
 ## Targets and results
 
-Each figure comes from make signoff 1 (commit ff3e74d, runs/make_signoff1.rst) unless the
+Each figure comes from make signoff 1 (runs/make_signoff1.rst: layouts of commit 22e1a68,
+cluster sign-off and own checks at ff3e74d, the top's passing sign-off at 3351b8b) unless the
 row names another run. Sign-off figures are those of `signoff run`, flat figures those of the
 project's flat timing check on the sign-off's netlists and parasitics.
 

@@ -175,7 +175,41 @@ move off the loop before that revision can be signed off.
 Mutant survivors
 ----------------
 
-RESULTS_MUTANTS
+The cluster's mutants: 29 of 30 caught, survivor 11 (``viu_clock_gate``'s test enable
+inverted at the sequencer's lane gate), which holds a clock gate open and changes power only.
+The project's clock-gate check catches it (section Project's own checks). The top's mutants:
+30 of 30 caught, and 18 of 20 in control logic, with survivors 92 and 95 as in route 3:
+
+::
+
+   survivor 92 (control): rtl/viu_quad_dispatch.sv:336: bit 1 of the value after
+     'issue_group <= issue_group + 2'd1;' stuck at 0, in the logic of u_dispatch.issue_group
+   survivor 95 (control): rtl/viu_cluster_outbuf.sv:109: 'result_valid && word_last' inverted
+     as the condition of 'if (result_valid && word_last) begin', in the logic of
+     u_cluster2.u_outbuf.write_addr_q
+
+Neither changes an output of its module. Each was proved for every cycle from a start of
+zeros with the module's inputs free, on a copy of the RTL of c1beb8d, with Yosys and ABC, in
+scratch scripts that are not part of the project. The sign-off's own proof had not decided
+either within its time, so both stay survivors in its count.
+
+- 95: ``write_addr_q`` is read only in the cycle after ``result_valid && word_last``, which
+  never holds two cycles running, and the address it loads changes only in such a cycle, so
+  the mutant has loaded the same address a cycle early. A sequential miter of
+  ``viu_cluster_outbuf`` against the mutant, with both SRAMs cut out (their inputs compared as
+  outputs in every cycle, their read data a shared free input), was proved equivalent by
+  ABC's ``dprove`` in 0.13 s. With ``write_addr_q`` exposed the same miter fails in frame 9,
+  so the register itself does differ.
+- 92: ``issue_group`` reads 2 only while ``issue_active`` is clear, where the mutant holds 0,
+  and none of its readers uses the value then (``issue_final`` compares with 1, the pixel index
+  takes bit 0, and ``token_group`` travels with ``token_valid``). The whole
+  ``viu_quad_dispatch`` with its lanes was checked against the mutant with an inductive
+  invariant (equal flops but ``issue_group`` and ``token_group``, the original below 3 and
+  below 2 while active, the mutant's bit 1 low, bit 0 equal, ``token_group`` equal where
+  ``token_valid`` is set), which ABC's ``iprove`` found to hold from zero and to be inductive
+  with equal outputs. The clock gates were modelled as clock enables (``ENA | SE``); at the
+  level of their latches the miter was checked for 17 steps only. Without either of two
+  terms of the invariant the check fails, so it is not vacuous.
 
 What was not run
 ----------------

@@ -166,8 +166,9 @@ final, repaired     +175.4 ps          stopped
 The loop and the hold slack after routing (+8.0 ps against +6.1 ps) both gained, but the
 routed repair of the last stage left 18 router markers and 21 shorts in a spot of about
 7 x 4 um at the hub's corner (230 to 237 um east, 145 to 149 um north), and extraction
-refused the layout. A further detailed route of 391 s left the same 18. The change was not
-kept, so the base keeps +175.4 ps through the views and +178.6 ps flat, above the 100 ps
+refused the layout. A further detailed route of 391 s left the same 18. The spot lies against
+the L's inner corner at (236.52, 149.04) um, where the ECO trial's router markers fell too
+(runs/viu_top_eco_trial.rst). The change was not kept, so the base keeps +175.4 ps through the views and +178.6 ps flat, above the 100 ps
 that doc/spec.rst asks of it, with its hold padding on the loop. The revision with
 starvation priority cannot close on it (runs/viu_top_eco_trial.rst), so the padding has to
 move off the loop before that revision can be signed off.

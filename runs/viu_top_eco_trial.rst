@@ -63,11 +63,19 @@ new logic takes five gates and two inverters where the plan allowed two gate lev
 base's hold padding sits on the same segment, so the repair can only add buffers and upsize,
 which is where the 89 cells beyond the netlist's 124 came from.
 
+The ECO's detailed route also ended with markers (35 in its report: end-of-line keep-outs,
+cut and corner spacing on M3 to M6) in one spot of about 4 x 4 um, 233 to 237 um east and
+145 to 149 um north, against the L's inner corner at (236.52, 149.04) um. The routed repair's
+shorts were there too, and so were those of the attempt to keep hold repair off the loop in
+the base (runs/make_signoff1.rst). The base routes that corner with nothing to spare, so any
+change near the hub meets it.
+
 Open
 ----
 
 The revision needs the base's hold padding moved off the segment that its paths share with
-the loop (runs/make_signoff1.rst, section Request-grant loop), a cone that brings in fewer
-cells than the 124 of this trial, and a repair bounded to the changed cone. None of these was
+the loop (runs/make_signoff1.rst, section Request-grant loop), routing room at the hub's
+inner corner, a cone that brings in fewer cells than the 124 of this trial, and a repair
+bounded to the changed cone. None of these was
 tried yet, and the revision's sign-off, equivalence, own checks and hand-off views have not
 been run.

@@ -12,9 +12,10 @@ cluster, `viu_cluster`, each with two interpolation lanes. The block holds 21 SR
 ![viu_top after routing](runs/pictures/viu_top_route3.png)
 
 The picture shows the routed top, an L of 473.04 x 298.08 um less its northeast quarter,
-with the four clusters along the south edge. The base revision is signed off: one
-`make signoff` from a clean clone built both levels to GDS and gave SIGNOFF PASS for
-`viu_cluster` and for `viu_top-base`, and the project's own checks passed
+with the four clusters along the south edge. The base revision is signed off: `make
+signoff` from a clean clone built both levels to GDS, the cluster gave SIGNOFF PASS and every
+one of the project's own checks passed, and the top gave SIGNOFF PASS on the same build once
+its recorded power counted the clusters, which its first run had flagged
 (runs/make_signoff1.rst). The RTL is frozen at commit dc325ae (doc/spec.rst). The revision
 with starvation priority is specified, reviewed and tested at the arbiter's ports, but its
 layout does not yet close, so it is not signed off.

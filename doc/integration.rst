@@ -229,7 +229,7 @@ extraction, so that a tool which reads a SPEF for each corner finds one.
 The SDC of each mode is written by ``write_sdc`` after the mode's constraints
 (``constraints/viu_top.sdc`` with ``SIGNOFF_MODE`` set) are read on the routed database and
 its parasitics. The port budgets appear there with the register clock pin that stands for the
-mean clock arrival as their reference pin, so the file needs no helper script.
+mean clock arrival as their reference pin, so the file sources no other script.
 
 ================================ ============================================================
 Variable                         Meaning

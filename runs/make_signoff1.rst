@@ -173,6 +173,12 @@ that doc/spec.rst asks of it, with its hold padding on the loop. The revision wi
 starvation priority cannot close on it (runs/viu_top_eco_trial.rst), so the padding has to
 move off the loop before that revision can be signed off.
 
+A second attempt (runs/viu_top_route4.rst) kept the same hold repair and stopped the hub
+5.4 um short of the inner corner. It routed clean, with +238.1 ps on the loop, one hold
+buffer on the worst loop paths and 2,244 hold buffers in all, but the top's own floorplan
+check fails it on the hub's distance from the corner (6.48 um against 5.0 um), so it is not
+the signed-off base.
+
 Mutant survivors
 ----------------
 

@@ -21,12 +21,13 @@ viu_top, hold off the loop none     detailed rt.  +10.2     0         +8.0     n
 make signoff 1, cluster    ff3e74d  sign-off      +10.8     0         +7.9     n/r      0     3,886.5
 make signoff 1, top        3351b8b  sign-off      +14.5     0         +8.6     27       0     7,832.4
 viu_top ECO, trial 2       b3fc062  ECO, repair   -37.0     -396.5    +9.0     n/r      n/r   n/r
+viu_top, route 4           none     sign-off      +24.0     0         +8.1     n/r      0     7,851.0
 ========================== ======== ============= ========= ========= ======== ======== ===== ===========
 
 n/r: not recorded in that run. Records: first_synthesis.rst (cell counts and the lane count),
 viu_cluster_signoff1.rst, viu_top_route1.rst, viu_top_route2.rst, viu_top_route3.rst,
-make_signoff1.rst (which also holds the attempt to keep hold repair off the loop) and
-viu_top_eco_trial.rst. The trial
+make_signoff1.rst (which also holds the attempt to keep hold repair off the loop),
+viu_top_eco_trial.rst and viu_top_route4.rst. The trial
 top ran on stand-in cluster views made from the cluster's placed database, before its own views
 existed. Route 1's WNS is the flow's final figure, its hold the sign-off's worst (shift mode,
 FF), and its overflow the global router's before its incremental passes cleared it. Route 2's
@@ -40,4 +41,5 @@ power, runs/make_signoff1.rst), and its figures are the sign-off's. The hold att
 top's last three stages from route 3's placement and stopped in the last stage on 21 shorts
 at the hub; its figures are those after detailed routing, and its change to the flow was not
 committed. The ECO trial's figures are the
-routed repair's last kept round, and its layout was refused by extraction.
+routed repair's last kept round, and its layout was refused by extraction. Route 4's flow
+change was not committed, since the top's own floorplan check fails it.

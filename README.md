@@ -58,8 +58,11 @@ Open: the revision with starvation priority. Its rule, review (doc/design_review
 17 to 20), RTL patch (eco/), arbiter bench and ECO scripts exist, and every top-level bench
 run passes on it, but its first layout trial added 213 cells against a limit of 150 and
 missed setup by 37 ps (runs/viu_top_eco_trial.rst). The base's hold padding on the segment
-that the request-grant loop shares with short paths has to move first; one attempt at that
-left shorts at the hub (runs/make_signoff1.rst). With the present clusters the revision
+that the request-grant loop shares with short paths has to move first. One attempt at that
+left shorts at the hub's inner corner (runs/make_signoff1.rst); a second one with the hub
+kept 5.4 um off the corner routed clean with +238.1 ps on the loop, but fails the top's own
+floorplan check on the hub's distance from the corner (runs/viu_top_route4.rst), so the
+signed-off base is still that of make signoff 1. With the present clusters the revision
 grants exactly as the base at every port of `viu_top` (doc/spec.rst, Starvation priority).
 The cluster's mutant survivor 11, a clock gate held open, changes only power; the sign-off's
 bench may not reach inside the design, so the project's own clock-gate check catches it

@@ -511,6 +511,14 @@ within 20 um of the clusters' north edges. The loop pins of cluster 0 are then
 90 + 12 + 6 = 108 um west of the inner corner and about 20 um below the arbiter, so each
 far leg of the loop is at most about 128 um, inside the 130 um of the loop budget.
 
+The hub's region stops 5.4 um short of the core's edge under the notch, 6.48 um from the
+inner corner itself, and the project's floorplan check (scripts/check_floorplan.tcl, item
+``hub``) allows at most 8 um. The corner needs routing room: with the region 3.24 um from
+it, the routed repair's shorts and the router's markers of three layout runs
+fell in one 4 x 4 um spot at the corner, and at 6.48 um the top routed clean with 65 ps more
+slack on the loop (runs/viu_top_route4.rst). 8 um keeps the loop legs within the budget
+above.
+
 The top routes signals on M1 to M7 and crosses the clusters on M6 and M7. M8 and M9 carry the
 top's power mesh.
 

@@ -17,16 +17,16 @@ viu_cluster,wire_length_um,128920
 viu_top-base,bench_lane_throughput,1
 viu_top-base,bench_steady_end_ns,6160.6
 viu_top-base,bench_steady_start_ns,1160.6
-viu_top-base,cell_area_um2,7832.42
+viu_top-base,cell_area_um2,7851.04
 viu_top-base,core_area_um2,139343
 viu_top-base,die_area_um2,141004
 viu_top-base,excepted_endpoints,324
 viu_top-base,exceptions,8
-viu_top-base,hold_slack_ns,0.008604
+viu_top-base,hold_slack_ns,0.008067
 viu_top-base,max_delays_ns,1
 viu_top-base,period_ns,1
-viu_top-base,power_mw,200.319
-viu_top-base,setup_slack_ns,0.014516
+viu_top-base,power_mw,200.522
+viu_top-base,setup_slack_ns,0.023963
 viu_top-base,synth_cells,39320
 viu_top-base,timed_endpoints,44018
-viu_top-base,wire_length_um,841807
+viu_top-base,wire_length_um,838432

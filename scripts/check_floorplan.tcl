@@ -516,9 +516,16 @@ if {$level eq "viu_top"} {
       lappend corner [expr {hypot(max($x0 - $corner_x, 0, $corner_x - $x1), max($y0 - $corner_y, 0, $corner_y - $y1))}]
     }
     set corner [tcl::mathfunc::min {*}$corner]
-    list [expr {$density <= $goal(hub_density) && [um $corner] <= 5.0}] \
-      [format "%.1f%% of %.0f um2 taken by cells, at most %.0f%%, %.2f um from the inner corner" \
-        $density $area $goal(hub_density) [um $corner]]
+    # The plan puts the hub at the inner corner of the L so that the loop to the far
+    # clusters stays short (doc/spec.rst, Floorplan). The bound is the project's own:
+    # 8 um, not 5, because the corner itself needs routing room. With the hub 3.24 um
+    # from it, the routed repair's shorts and the router's markers of
+    # three runs fell in one 4 x 4 um spot there; at 6.48 um the top routed clean,
+    # with 65 ps more on the loop (runs/viu_top_route4.rst).
+    set corner_max 8.0
+    list [expr {$density <= $goal(hub_density) && [um $corner] <= $corner_max}] \
+      [format "%.1f%% of %.0f um2 taken by cells, at most %.0f%%, %.2f um from the inner corner, at most %.1f" \
+        $density $area $goal(hub_density) [um $corner] $corner_max]
   }
 }
 

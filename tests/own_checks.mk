@@ -14,7 +14,8 @@ own-checks: viu_cluster-scan-check viu_top-scan-check rtl-xprop-check viu_top-xp
 own-checks-eco: viu_top_eco-scan-check eco_rtl-xprop-check viu_top_eco-xprop-check \
 	viu_top_eco-timing-check viu_top_eco-target-check
 
-own-checks-test: scan-check-test xprop-check-test timing-check-test target-check-test clock-gate-check-test
+own-checks-test: scan-check-test xprop-check-test timing-check-test target-check-test clock-gate-check-test \
+	hub-check-test
 
 # top module of each level that the checks name, where it differs from the level
 OWN_TOP_viu_top_eco := viu_top

@@ -13,7 +13,8 @@ report_loop 5_1_global_route
 reserve_loop_margin
 
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin 6
+repair_timing -setup -setup_margin $route_setup_margin
+repair_hold_off_loop -setup_margin $route_setup_margin -hold_margin 6
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -12,7 +12,7 @@ set sram_gap 0.54
 set sram_pin_channel 10.0
 set hub_modules {u_arbiter u_xbar}
 set hub_clearance 4.0
-set hub_corner_clearance 2.16
+set hub_corner_clearance 5.4
 set hub_start_density 0.40
 
 # pins by edge
@@ -37,6 +37,7 @@ set max_wire_length 100
 
 # timing
 set loop_margin 80
+set loop_hold_reserve 200
 
 # routing, with the setup that extraction took from short paths on the global route
 set signal_layers M2-M7

@@ -19,13 +19,28 @@ proc add_flow_constraints {} {
   reserve_loop_margin
 }
 
-proc reserve_loop_margin {} {
+proc reserve_loop_margin {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::loop_margin
+  }
   set period [get_property [get_clocks clk] period]
-  set_max_delay [expr {$period - $::loop_margin}] -to [get_pins u_cluster*/req_grant]
+  set_max_delay [expr {$period - $margin}] -to [get_pins u_cluster*/req_grant]
 }
 
 proc release_loop_margin {} {
   unset_path_exceptions -to [get_pins u_cluster*/req_grant]
+}
+
+# Hold repair may spend only the loop slack beyond loop_hold_reserve. The short paths
+# from the request pins to the bank and store registers share their first gates with
+# the loop, and padded there they cost the loop up to 200 ps; kept off that segment,
+# the repair pads them on their own branches.
+proc repair_hold_off_loop {args} {
+  release_loop_margin
+  reserve_loop_margin $::loop_hold_reserve
+  repair_timing -hold {*}$args
+  release_loop_margin
+  reserve_loop_margin
 }
 
 add_flow_constraints

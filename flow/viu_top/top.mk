@@ -4,7 +4,7 @@ CLUSTER_LIB_FAST := build/viu_cluster/views/viu_cluster_fast.lib
 export CLUSTER_LEF CLUSTER_LIB_SLOW CLUSTER_LIB_FAST
 
 
-.PHONY: viu_top-congestion viu_top-picture floorplan-check-test
+.PHONY: viu_top-congestion viu_top-picture floorplan-check-test hub-check-test
 
 # the top's stages read the cluster's abstract and timing views
 $(STAMPS)/viu_top.1_floorplan.sum: $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW)
@@ -40,3 +40,14 @@ floorplan-check-test: tests/cases/floorplan_notch_pin.def scripts/check_floorpla
 	grep -E '^FAIL notch: .*pin hsel' build/floorplan_check/notch_pin.log
 	grep -E '^FAIL pins: .*hsel on notch' build/floorplan_check/notch_pin.log
 	grep -E '^[0-9]+ passed, [1-9][0-9]* failed' build/floorplan_check/notch_pin.log
+
+# the floorplan check must fail on the placed top with its hub region moved 13.52 um
+# south, 20 um from the inner corner of the L
+hub-check-test: build/viu_top/3_place.def scripts/check_floorplan.tcl $(CLUSTER_LEF)
+	mkdir -p build/floorplan_check
+	perl -pe 's/^(\s+- hub \( \d+ )(\d+)( \) \( \d+ )(\d+)( \) \+ TYPE FENCE ;)$$/$$1 . ($$2 - 13520) . $$3 . ($$4 - 13520) . $$5/e and $$done = 1; END { exit !$$done }' \
+	  $< > build/floorplan_check/hub_far.def
+	! FLOORPLAN_DEF=build/floorplan_check/hub_far.def FLOORPLAN_LEFS="$(CLUSTER_LEF)" \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/floorplan_check/hub_far.log 2>&1
+	grep -E '^FAIL hub: .* 20\.00 um from the inner corner' build/floorplan_check/hub_far.log
+	grep -E '^[0-9]+ passed, [1-9][0-9]* failed' build/floorplan_check/hub_far.log

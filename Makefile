@@ -177,7 +177,7 @@ ci-signoff:
 
 # Every step runs even after one has failed, so that a landing shows all its faults.
 CI_STEPS := ci-signoff \
-	model-test arb-test arb-model-eco-test arb-eco-test fp-units-test \
+	model-test arb-test arb-model-eco-test arb-eco-test arb-rule-compare-test arb-rule-compare-fail-test fp-units-test \
 	ci-flow ci-early-viu_cluster ci-early-viu_top \
 	viu_cluster-floorplan-check floorplan-check-test pin-order-test clock-gate-check
 
@@ -204,16 +204,19 @@ clean-%:
 .PHONY: signoff signoff-base signoff-eco
 signoff: signoff-base signoff-eco
 
+# SIGNOFF_FLAGS=--release applies the release bars to each run
+SIGNOFF_FLAGS ?=
+
 signoff-base: viu_cluster-views viu_cluster-final viu_top-final
 	status=0; \
-	signoff run signoff/viu_cluster.toml -j $(THREADS) || status=1; \
-	signoff run signoff/viu_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/viu_cluster.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/viu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 signoff-eco: viu_top_eco-final
 	status=0; \
-	signoff run signoff/viu_top_eco.toml -j $(THREADS) || status=1; \
+	signoff run signoff/viu_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-eco arb-eco-test || status=1; \
 	exit $$status
 

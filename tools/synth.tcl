@@ -34,6 +34,9 @@ read_rtl -top $top {*}$sources
 link_design $top
 
 read_sdc -read_dir /opt/signoff [file dirname [info script]]/../constraints/$top.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  read_sdc $::env(SYNTH_SDC)
+}
 
 # port budgets count from the mean clock arrival at the registers, which is no tree at all here
 set_clock_latency 0 [all_clocks]

@@ -15,6 +15,10 @@ export ROUTED_REPAIR := $(CURDIR)/tools/hooks/routed_repair.tcl
 # netlist, which the ECO stage sources
 export TAKE_NETLIST := $(CURDIR)/tools/hooks/take_netlist.tcl
 $(STAMPS)/viu_top_eco.6_final.sum: tools/hooks/take_netlist.tcl
+
+# the routed repair of the ECO stage, bounded to the cells that the stage leaves open
+export ECO_ROUTED_REPAIR := $(CURDIR)/tools/hooks/eco_routed_repair.tcl
+$(STAMPS)/viu_top_eco.6_final.sum: tools/hooks/eco_routed_repair.tcl
 $(STAMPS)/viu_top.6_final.sum: tools/hooks/routed_repair.tcl
 
 # one stage of place and route: $(1) level, $(2) stage script, $(3) input database or netlist, $(4) log name, $(5) more settings

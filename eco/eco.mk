@@ -17,10 +17,11 @@ $(ECO_RTL) $(ECO_TESTS) &: $(STAMPS)/eco.sources.sum
 .PHONY: eco-sources
 eco-sources: $(ECO_RTL) $(ECO_TESTS)
 
-# synthesis of the revision, with the base's script and constraints
-$(STAMPS)/viu_top_eco.synth.sum: $(ECO_RTL) constraints/viu_top.sdc tools/synth.tcl FORCE
+# synthesis of the revision, with the base's script and constraints and the loop's budget
+$(STAMPS)/viu_top_eco.synth.sum: $(ECO_RTL) constraints/viu_top.sdc constraints/viu_top_loop.sdc tools/synth.tcl FORCE
 	$(write_stamp)
 
+build/synth/viu_top_eco/netlist.v: export SYNTH_SDC := constraints/viu_top_loop.sdc
 build/synth/viu_top_eco/netlist.v: $(STAMPS)/viu_top_eco.synth.sum
 	$(call synthesize,viu_top,build/synth/viu_top_eco,$(ECO_RTL))
 
@@ -40,7 +41,7 @@ build/viu_top_eco/eco_netlist.v: $(STAMPS)/viu_top_eco.netlist.sum
 
 # the ECO stage on the routed base
 $(STAMPS)/viu_top_eco.6_final.sum: build/viu_top/6_final.odb build/viu_top_eco/eco_netlist.v flow/viu_top/eco.tcl \
-	$(TOP_SCRIPTS) tools/hooks/routed_repair.tcl $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW) $(CLUSTER_LIB_FAST) FORCE
+	$(TOP_SCRIPTS) flow/viu_top/eco_edit.tcl $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW) $(CLUSTER_LIB_FAST) FORCE
 	$(write_stamp)
 
 build/viu_top_eco/6_final.odb: $(STAMPS)/viu_top_eco.6_final.sum

@@ -4,6 +4,7 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/viu_top/chains.tcl
+source $flow_dir/viu_top/eco_edit.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the loop needs no reserve in this revision, only a met cycle
@@ -28,6 +29,15 @@ release_loop_margin
 proc added_insts {} {
   lmap inst [$::block getInsts] {expr {[dict exists $::base [$inst getName]] ? [continue] : $inst}}
 }
+
+proc added_names {} {
+  lmap inst [added_insts] {$inst getName}
+}
+
+# new logic in fewer cells
+puts "cells brought in: [llength [added_insts]]"
+puts "inverters folded: [fold_inverters [added_names]]"
+puts "tie cells shared: [share_ties [added_names] $base]"
 
 # new flops: scan twins, in the order of their place
 puts "new scan flops: [scan_swap scan_en]"
@@ -112,37 +122,55 @@ set after [lindex [lsort -integer -index 0 $nearest] 0 1]
 set head [[$after findITerm SI] getNet]
 puts "chain insertion: [restitch $head [$after findITerm SI] $flops] flops ahead of [$after getName]"
 
-# Only new and resized cells move: the base's others are locked while the placer
-# legalizes.
-foreach inst [$block getInsts] {
+# Only new and changed cells move: the base's others are locked while the placer
+# legalizes, and nets whose pins changed or moved lose their wires.
+proc unchanged {inst} {
   set name [$inst getName]
-  if {[dict exists $base $name] && [lindex [dict get $base $name] 2] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
+  expr {[dict exists $::base $name] && [lindex [dict get $::base $name] 2] eq [[$inst getMaster] getName]
+    && [lindex [dict get $::base $name] 0] eq [$inst getLocation]}
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $base [$inst getName]]} {
-    $inst setPlacementStatus [lindex [dict get $base [$inst getName]] 1]
-  }
-}
-check_placement
 
-# nets whose pins changed lose their wires and are routed again
-foreach inst [added_insts] {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc legalize_changed {} {
+  set statuses [dict create]
+  foreach inst [$::block getInsts] {
+    if {[unchanged $inst]} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
     }
   }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$::block findInst $name] setPlacementStatus $status
+  }
+  check_placement
 }
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
 
-# The routed repair of the base revision, then fill. The clock tree is frozen, so its
-# buffers and gates are left out of the repair.
+proc unroute_changed {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[unchanged $inst]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+legalize_changed
+puts "nets unrouted: [unroute_changed]"
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage eco_global_route
+report_loop eco_global_route
+
+# Setup repair on the paths through the new cells alone, by sizing and rebuilding their
+# gates: the rest of the design, the clock tree and the loop's shared segment stay as
+# the base has them. Buffers would spend the budget of added cells.
+set cone [path_cells [get_cells [added_names]] 20]
 set clock_cells {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -152,9 +180,40 @@ foreach net [$block getNets] {
     }
   }
 }
-set_dont_touch [get_cells [lsort -unique $clock_cells]]
-puts "clock tree cells kept: [llength [lsort -unique $clock_cells]]"
-source $::env(ROUTED_REPAIR)
+set clock_cells [lsort -unique $clock_cells]
+set kept {}
+set open 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  if {[lsearch -exact -sorted $cone $name] < 0 || [lsearch -exact -sorted $clock_cells $name] >= 0} {
+    lappend kept $name
+  } else {
+    incr open
+  }
+}
+set_dont_touch [get_cells $kept]
+puts "cells open to repair: $open"
+
+global_route -start_incremental
+repair_timing -setup -skip_buffering -skip_gate_cloning
+unset_dont_touch [get_cells $kept]
+puts "inverters folded: [fold_inverters [added_names]]"
+puts "tie cells shared: [share_ties [added_names] $base]"
+set_dont_touch [get_cells [lmap name $kept {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]]
+legalize_changed
+puts "nets unrouted: [unroute_changed]"
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage eco_repair
+report_loop eco_repair
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+
+# the routed repair, bounded as above (ECO_ROUTED_REPAIR)
+source $::env(ECO_ROUTED_REPAIR)
+unset_dont_touch [get_cells [lmap name $kept {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]]
 filler_placement $fill_masters
 global_connect
 check_placement
@@ -162,6 +221,7 @@ check_placement
 set moved 0
 set added 0
 foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} continue
   if {![dict exists $base [$inst getName]]} {
     incr added
   } elseif {[$inst getLocation] ne [lindex [dict get $base [$inst getName]] 0]} {

@@ -216,8 +216,19 @@ not yet shown to be covered.
        figures at the ports of ``viu_top`` stay those of the base revision.
      - ``make arb-eco-test``, run in the revision with starvation priority, with requests
        that rise again in the cycle after their grant and with setup-write blocks. Every
-       top-level bench run on both revisions, unchanged.
-     - passes: ``make arb-eco-test`` and the twelve top-level runs on both revisions
+       top-level bench run on both revisions, unchanged. ``make arb-rule-compare-test``
+       (tests/arb_rule_compare_tb.sv, in CI) runs the reference model's two rules side by
+       side on one bank, with each cluster's requests under the request rule and setup
+       writes arriving freely, and compares grants, pointer and write cycle every cycle: a
+       search from reset that ends at depth 8 with no new state (1,516 states, 38,959
+       cycles compared, 1,280 of them with a write in its fifth cycle) and 10 million random
+       cycles (874,855 with a write in its fifth cycle) found no difference and never a
+       starved cluster beside a fifth-cycle write. ``make arb-rule-compare-fail-test``
+       drops the request rule, and the search then finds the case of row 18 in cycle 5.
+       The comparison covers the models on one bank, not the RTL or the ports of
+       ``viu_top``.
+     - passes: ``make arb-eco-test``, the twelve top-level runs on both revisions, and both
+       rule comparisons
    * - 18
      - The specification said that the revision differs from the base only after a cycle
        blocked by a setup write. At the arbiter's own ports a cluster that wins in cycle

@@ -824,6 +824,12 @@ every port of ``viu_top``, ``setup_ready`` and the registers included. There, bo
 refuse a held request at most three cycles in a row, have at most one starved cluster on a
 bank, and write a setup word at the latest in its fifth cycle of waiting.
 
+The argument is tested on the reference model (``make arb-rule-compare-test``): both rules
+run side by side on one bank, each cluster under the request rule above, and their grants,
+pointers and write cycles are compared every cycle, by a search from reset that reaches
+every state and by a random run. Without the request rule the comparison fails
+(``make arb-rule-compare-fail-test``).
+
 The revision is delivered all the same, as the ECO orders it, because the shader core's
 performance model may call for clusters that request again straight after a grant. Its
 behavior is verified at the arbiter's own ports by a testbench of the patched arbiter against

@@ -1,6 +1,6 @@
 # Hand-off views. Each revision of the top is read from its own folder of routed
-# databases, and the ECO revision joins by adding eco to HANDOFF_REVISIONS.
-HANDOFF_REVISIONS ?= base
+# databases.
+HANDOFF_REVISIONS ?= base eco
 HANDOFF_FOLDER_base ?= build/viu_top
 HANDOFF_FOLDER_eco ?= build/viu_top_eco
 HANDOFF_CLUSTER ?= build/viu_cluster
@@ -65,10 +65,21 @@ endef
 # files of one revision: $(1) revision
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(1)/viu_top,.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(HANDOFF_DIR)/$(1)/pin_order.rst
+
+# Each revision's pin order, from its own routed DEF, must be the committed one.
+define handoff_pin_order
+$(HANDOFF_DIR)/$(1)/pin_order.rst: $(HANDOFF_FOLDER_$(1))/6_final.def scripts/pin_order.py doc/pin_order.rst
+	mkdir -p $$(@D)
+	python3 scripts/pin_order.py $$< $$@.new
+	sed 's|$(HANDOFF_FOLDER_$(1))/6_final.def|build/viu_top/6_final.def|g' $$@.new | diff -q - doc/pin_order.rst \
+	  || (echo "FAIL the pin order of revision $(1) differs from doc/pin_order.rst"; exit 1)
+	mv $$@.new $$@
+endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),\
   $(eval $(call handoff_revision,$(revision)))\
+  $(eval $(call handoff_pin_order,$(revision)))\
   $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(revision)/viu_top.gds,$(HANDOFF_FOLDER_$(revision))/6_final.gds))\
   $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(revision)/viu_top.v,$(HANDOFF_FOLDER_$(revision))/6_final.v))\
   $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(revision)/viu_top.lef,$(call HANDOFF_WORK,$(revision))/views/viu_top.lef))\

@@ -224,5 +224,5 @@ signoff-eco: viu_top_eco-final
 %-picture: build/%/6_final.def
 	mkdir -p build/$*/pictures
 	LAYOUT_DEF=$< PICTURE=build/$*/pictures/layout.png PICTURE_WIDTH=480 \
-	  BLOCK_LEFS="$(if $(filter viu_top,$*),build/viu_cluster/views/viu_cluster.lef)" QT_QPA_PLATFORM=offscreen \
+	  BLOCK_LEFS="$(if $(filter viu_top%,$*),build/viu_cluster/views/viu_cluster.lef)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > build/$*/logs/picture.log 2>&1

@@ -44,8 +44,15 @@ $(STAMPS)/viu_top_eco.6_final.sum: build/viu_top/6_final.odb build/viu_top_eco/e
 	$(TOP_SCRIPTS) flow/viu_top/eco_edit.tcl $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW) $(CLUSTER_LIB_FAST) FORCE
 	$(write_stamp)
 
-build/viu_top_eco/6_final.odb: $(STAMPS)/viu_top_eco.6_final.sum
+# The cluster's databases must come out of the stage as they went in.
+CLUSTER_DATABASES = build/viu_cluster/6_final.gds build/viu_cluster/6_final.v $(CLUSTER_VIEWS)
+
+build/viu_top_eco/6_final.odb: $(STAMPS)/viu_top_eco.6_final.sum | $$(CLUSTER_VIEWS)
+	mkdir -p build/viu_top_eco
+	sha256sum $(CLUSTER_DATABASES) > build/viu_top_eco/cluster_before.sum
 	$(call place_and_route,viu_top_eco,flow/viu_top/eco.tcl,build/viu_top/6_final.odb,6_final,$(ECO_SETTINGS) ECO_NETLIST=build/viu_top_eco/eco_netlist.v)
+	sha256sum $(CLUSTER_DATABASES) > build/viu_top_eco/cluster_after.sum
+	cmp build/viu_top_eco/cluster_before.sum build/viu_top_eco/cluster_after.sum
 
 # the same cluster as the base
 GDS_LEFS_viu_top_eco := $(GDS_LEFS_viu_top)

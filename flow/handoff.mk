@@ -67,13 +67,17 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(1)/viu_top,.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(HANDOFF_DIR)/$(1)/pin_order.rst
 
-# Each revision's pin order, from its own routed DEF, must be the committed one.
+# Each revision's pin order, from its own routed DEF, must be the committed one: the
+# same pins in the same order, on the same layers and places.
 define handoff_pin_order
 $(HANDOFF_DIR)/$(1)/pin_order.rst: $(HANDOFF_FOLDER_$(1))/6_final.def scripts/pin_order.py doc/pin_order.rst
 	mkdir -p $$(@D)
 	python3 scripts/pin_order.py $$< $$@.new
-	sed 's|$(HANDOFF_FOLDER_$(1))/6_final.def|build/viu_top/6_final.def|g' $$@.new | diff -q - doc/pin_order.rst \
+	grep -E '^[0-9]+ +``' $$@.new > $$@.pins
+	grep -E '^[0-9]+ +``' doc/pin_order.rst | diff -q - $$@.pins \
 	  || (echo "FAIL the pin order of revision $(1) differs from doc/pin_order.rst"; exit 1)
+	test $$$$(wc -l < $$@.pins) -eq 890
+	rm $$@.pins
 	mv $$@.new $$@
 endef
 

@@ -30,3 +30,19 @@ viu_top-base,setup_slack_ns,0.023963
 viu_top-base,synth_cells,39320
 viu_top-base,timed_endpoints,44018
 viu_top-base,wire_length_um,838432
+viu_top-eco,bench_lane_throughput,1
+viu_top-eco,bench_steady_end_ns,6160.6
+viu_top-eco,bench_steady_start_ns,1160.6
+viu_top-eco,cell_area_um2,7864.77
+viu_top-eco,core_area_um2,139343
+viu_top-eco,die_area_um2,141004
+viu_top-eco,excepted_endpoints,324
+viu_top-eco,exceptions,8
+viu_top-eco,hold_slack_ns,0.008067
+viu_top-eco,max_delays_ns,1
+viu_top-eco,period_ns,1
+viu_top-eco,power_mw,200.545
+viu_top-eco,setup_slack_ns,0.025673
+viu_top-eco,synth_cells,39413
+viu_top-eco,timed_endpoints,44050
+viu_top-eco,wire_length_um,839904

@@ -617,8 +617,9 @@ The base revision must close the loop with at least 100 ps of slack, which cover
 that the starvation priority's two gate levels take at most, derated, with a margin of 16 ps.
 If placed timing shows that it cannot, the next-request select is mirrored at the hub from
 candidates that the cluster sends a cycle ahead, so that the loop closes inside the top. The
-port behavior stays cycle-exact either way. The routed base top of runs/viu_top_route3.rst
-closes the loop with +178.6 ps in flat timing.
+port behavior stays cycle-exact either way. The routed base top (route 4,
+runs/viu_top_route4.rst) closes the loop with +243.9 ps in flat timing, and the revision with
+starvation priority with +69.5 ps (runs/viu_top_eco.rst), where the table expects 33 to 54 ps.
 
 Top ports
 ---------
@@ -760,7 +761,12 @@ of the top and is not part of the loop. The change therefore adds exactly eight 
 four 2-bit refusal counters, and about two gate levels in the loop, at most 150 cells and
 at most 400 moved, all at the top. The clusters and the clock tree stay frozen. The new flops
 join existing clock leaves at the hub and a scan chain at the insertion point next to the
-arbiter. The reference model keeps a flag ``write_due`` for each bank in its own state, set
+arbiter. The layout takes the change as an ECO on the base's routed database
+(flow/viu_top/eco.tcl). Synthesis of the revision is given the loop's budget, because it sees
+the clusters as black boxes (constraints/viu_top_loop.sdc). New inverters fold into gates
+with an inverting twin or onto inverters already there, new tie cells share the base's, and
+only cells on paths through the new logic are sized or rebuilt, with no buffers. On route 4's
+base this added 147 cells and moved 22 (runs/viu_top_eco.rst). The reference model keeps a flag ``write_due`` for each bank in its own state, set
 when a starved winner puts a write off, and applies rule 1 from it.
 
 Behavior at the arbiter's ports

@@ -7,9 +7,10 @@ hardened cluster ``viu_cluster``. The parent places ``viu_top`` as a macro, feed
 supply pins, drives ``clk`` and ``hclk``, and connects the rasterizer and setup unit on the
 west edge, the four register-file ports on the south edge and the fabric's AHB-Lite bus on
 the north edge. The ports and their behavior are specified in doc/interface.rst and the
-design in doc/spec.rst. Figures below come from make signoff 1 (runs/make_signoff1.rst),
-which signed off the base revision at both levels; its databases are those of route 3 of the
-top (runs/viu_top_route3.rst). The revision with starvation priority is not yet signed off.
+design in doc/spec.rst. Figures below come from the release 1.0 run (runs/release_1_0.rst),
+which signed off both levels and both revisions of the top. The base revision's databases are
+those of route 4 of the top (runs/viu_top_route4.rst), and the revision with starvation
+priority is the ECO of runs/viu_top_eco.rst.
 
 
 Outline and notch
@@ -17,7 +18,7 @@ Outline and notch
 
 The die is an L, the bounding box of 473.04 x 298.08 um less a notch of 236.52 x 149.04 um
 at the northeast corner, which the texture unit's tag RAMs fill. The L covers 105,753 um2,
-75.0% of its box (make signoff 1, own outline check). The die area polygon of the DEF is, in um:
+75.0% of its box (release 1.0, own outline check). The die area polygon of the DEF is, in um:
 
 .. code-block:: text
 
@@ -51,8 +52,8 @@ east, notch none                                                  0
 =========== ===================================================== ===== =====
 
 The ECO revision changes cells inside the top only, so it keeps the base revision's pins,
-outline and supply shapes. ``make pin-order`` with ``PIN_ORDER_DEF`` set to its DEF shows
-the same list.
+outline and supply shapes. ``make handoff`` writes the pin order of each revision from its
+own DEF and fails unless its pin rows equal those of doc/pin_order.rst.
 
 
 Power
@@ -60,7 +61,7 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. The parent's grid feeds it at
 the top's M9 pins, which are the straps of the top's mesh. Each rail has 24 pin shapes in
-the DEF of route 3: 22 straps 1.6 um wide at a pitch of 21.6 um, the two rails 10.8 um apart,
+the DEF of route 4: 22 straps 1.6 um wide at a pitch of 21.6 um, the two rails 10.8 um apart,
 and two shorter pieces. Straps west of the notch reach 297.0 um, and those east of it stop
 at 148.04 um, below the notch. The shapes and their extents are listed in
 doc/pin_order.rst (section Supply pins).
@@ -76,13 +77,13 @@ for the top's own nine.
 ========= ============= ====================================== ===========================
 Level     Share         Measured                               Run
 ========= ============= ====================================== ===========================
-cluster   0.5% (3.5 mV) 0.18%                                  make signoff 1
-top       2.0% (14 mV)  1.70% on ``VDD``, 1.53% on ``VSS``     make signoff 1
+cluster   0.5% (3.5 mV) 0.18%                                  release 1.0
+top       2.0% (14 mV)  1.69% on ``VDD``, 1.52% on ``VSS``     release 1.0
 ========= ============= ====================================== ===========================
 
 The sign-off's power figure under the sustained workload, at the typical corner, is 31.8 mW
-for a cluster and 200.3 mW for the whole block, each cluster counted with its own 31.8 mW
-(make signoff 1).
+for a cluster and 200.5 mW for the whole block in either revision, each cluster counted with
+its own 31.8 mW (release 1.0).
 
 
 Clocks and resets
@@ -98,7 +99,8 @@ Clock            Pin edge  ``func``            ``shift``    Domain
 The two clocks are asynchronous, and every crossing between them is inside the block. The
 port budgets count from the mean arrival of each clock at the block's registers rather than
 from the clock pin, and the Liberty views carry the clock tree delays. Skew across the
-hierarchy was 81.4 ps at SS (make signoff 1, flat timing), against a limit of 100 ps.
+hierarchy was 78.9 ps at SS in the base revision and 79.2 ps in the ECO revision (release
+1.0, flat timing), against a limit of 100 ps.
 
 ``rst_n`` is the core reset, active low. It is asynchronous at the pin and passes a two-flop
 synchronizer on ``clk``, so a low pulse of one ``clk`` period or longer is always seen. Its
@@ -164,8 +166,9 @@ Chains  Clock    Flops
 ======= ======== ==============================================================
 
 Shift runs with ``scan_en`` high and both clocks at 100 MHz. ``scan_en`` is held low in
-``func``. The longest chain has 2,929 flops (make signoff 1, scan shift check), so a pattern takes
-2,929 shift cycles, 29.3 us at 100 MHz. The chain lengths are given in doc/spec.rst
+``func``. The longest chain has 2,929 flops in the base revision and 2,935 in the ECO
+revision, whose eight new flops join chain 10 (release 1.0, scan shift check), so a pattern
+takes 2,929 or 2,935 shift cycles, 29.3 or 29.4 us at 100 MHz. The chain lengths are given in doc/spec.rst
 (section Scan and clock gating).
 
 
@@ -257,7 +260,7 @@ Estimates
 The SRAMs have a typical timing view only, timed at SS and FF with a 10% derate, and their
 power is taken at 3 mW each. Every figure that includes the SRAMs is therefore an estimate:
 
-- the setup and hold slack of both levels and the flat timing (make signoff 1), since they
+- the setup and hold slack of both levels and the flat timing (release 1.0), since they
   contain the paths into and out of the SRAMs
 - the timing models at SS and FF, wherever a path to or from a port passes an SRAM
 - the power figures and the IR drop of both levels, which take 3 mW for each SRAM

@@ -411,7 +411,9 @@ Chains      Flops each             Clock
 =========== ====================== ==========
 
 The block has 27,330 scan flops. A pattern therefore takes 2,929 shift cycles, 29.3 us at
-100 MHz, with the unload of one pattern overlapped with the load of the next.
+100 MHz, with the unload of one pattern overlapped with the load of the next. The revision
+with starvation priority adds its eight refusal flops to chain 10, which then holds 2,935
+(runs/viu_top_eco.rst), so its pattern takes 2,935 cycles, 29.4 us.
 
 Clock gates are ``ICGx1`` cells behind the wrapper ``viu_clock_gate``, with the test enable
 on ``scan_en`` so that gated flops shift. They serve wide registers that load on a

@@ -24,13 +24,17 @@ viu_top ECO, trial 2       b3fc062  ECO, repair   -37.0     -396.5    +9.0     n
 viu_top, route 4           none     sign-off      +24.0     0         +8.1     n/r      0     7,851.0
 viu_top, pins of signoff 1 none     sign-off      +23.3     0         +7.9     n/r      n/r   n/r
 viu_top ECO on route 4     8854d1b  sign-off      +25.7     0         +8.1     n/r      0     7,864.8
+release 1.0, cluster       0f19c5d  sign-off      +10.8     0         +7.9     n/r      0     3,886.5
+release 1.0, top base      0f19c5d  sign-off      +24.0     0         +8.1     n/r      0     7,851.0
+release 1.0, top ECO       0f19c5d  sign-off      +25.7     0         +8.1     n/r      0     7,864.8
 ========================== ======== ============= ========= ========= ======== ======== ===== ===========
 
 n/r: not recorded in that run. Records: first_synthesis.rst (cell counts and the lane count),
 viu_cluster_signoff1.rst, viu_top_route1.rst, viu_top_route2.rst, viu_top_route3.rst,
 make_signoff1.rst (which also holds the attempt to keep hold repair off the loop),
-viu_top_eco_trial.rst, viu_top_route4.rst and viu_top_eco.rst (which also holds the base with
-the pins of make signoff 1, whose top sign-off ran timing and routing checks only). The trial
+viu_top_eco_trial.rst, viu_top_route4.rst, viu_top_eco.rst (which also holds the base with
+the pins of make signoff 1, whose top sign-off ran timing and routing checks only) and
+release_1_0.rst. The trial
 top ran on stand-in cluster views made from the cluster's placed database, before its own views
 existed. Route 1's WNS is the flow's final figure, its hold the sign-off's worst (shift mode,
 FF), and its overflow the global router's before its incremental passes cleared it. Route 2's

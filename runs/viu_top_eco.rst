@@ -56,7 +56,7 @@ Sign-off
 
 The only failure was the missing row of the table. The figures of the checks that give them
 were then recorded with ``--only bench,size,placement,routing,power,slack,sdc,constrained,exceptions --record``
-(build/so_eco_fig), and the revision's whole sign-off runs again in the release run.
+(build/so_eco_fig), and the revision's whole sign-off ran again in the release run.
 
 ==================================== =================== ===================
 Figure                               base (route 4)      revision
@@ -150,8 +150,10 @@ on it brought in 143 cells and needed 166 after repair, the incremental global r
 overflow of 43 near the hub, and its first routed database had 11 markers at the hub's inner
 corner, where extraction refused it. The base stays route 4, with its own pin order.
 
-Not run
--------
+Release run
+-----------
 
-The release run from a clean clone (runs/release_1_0.rst) builds and judges this revision
-again. The mutant draw of this sign-off is its only one; no second draw was run.
+The release run (runs/release_1_0.rst) built this revision again from a clean clone, byte
+for byte the same DEF, and its whole sign-off with the release bars gave
+``SIGNOFF PASS viu_top-eco: 31 passed``. Each sign-off drew its mutants once, with the
+default seed; no second draw was run.

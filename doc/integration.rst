@@ -39,7 +39,9 @@ Pin order
 The pins are listed in order along each edge, with their layer and position, in
 doc/pin_order.rst. That file is generated from the routed DEF by ``scripts/pin_order.py``
 (``make pin-order``), which fails when a pin lies on the east edge or a notch edge. It also
-lists the supply pin shapes.
+lists the supply pin shapes. The order of release 1.0 is that of route 4, in which 288 of the
+890 pins stand elsewhere than in the order written from make signoff 1 (runs/viu_top_eco.rst,
+section Pin order), so a neighbor placed against that earlier order must be placed again.
 
 =========== ===================================================== ===== =====
 Edge        Neighbor                                              Pins  Layer

@@ -98,6 +98,14 @@ patched arbiter's bench (``make arb-eco-test``, three seeds) passed in the same 
 Not run
 -------
 
+The planted-fault tests of the own checks (``make own-checks-test``) are not part of
+``make signoff``. Of them, the hub's distance test was run once on route 4's placed DEF at
+commit e1efd35, with the hub region moved 13.52 um south, and the floorplan check failed as
+it must::
+
+   FAIL hub: 26.0% of 1573 um2 taken by cells, at most 60%, 20.00 um from the inner corner, at most 8.0
+
+
 Each sign-off run drew its mutants once, with the default seed. The release run judges the
 databases of this commit only; the base with the pin places of make signoff 1 is described
 in runs/viu_top_eco.rst and is not part of the release.

@@ -40,7 +40,7 @@ once.
 | Starting utilization in the cluster | 53% | 52.6% (floorplan check) | the same cluster |
 | Channels between clusters | at most 12 um | 11.496 um (floorplan check) | the same |
 | SLVT share | at most 25% of cells | cluster 9.6%, top 14.4%, block 11.3% | top 14.6%, block 11.3% |
-| Static IR drop | 0.5% in a cluster, 2.0% at the top | cluster 0.18%; top 1.69% (VDD), 1.52% (VSS) | top 1.69% (VDD) |
+| Static IR drop | 0.5% in a cluster, 2.0% at the top | cluster 0.18%; top 1.69% (VDD), 1.52% (VSS) | top 1.69% (VDD), 1.52% (VSS) |
 | Power (estimate, TT, 3 mW an SRAM) | none | cluster 31.8 mW; whole block 200.5 mW | whole block 200.5 mW |
 | Coefficient fetch | at most 6 cycles | 4 cycles by construction (doc/spec.rst) | the same |
 | Cells | cluster about 25,000, block about 120,000 | cluster 21,559, top 39,320 at synthesis; 125,501 placed in all | top 39,413 at synthesis |

@@ -146,9 +146,12 @@ Route 4 places its pins with the same constraints as route 3, but place_pins put
 890 pins in other places, so doc/pin_order.rst is written again from route 4's DEF. A base
 with every pin where make signoff 1 had it (read back from the committed pin order) was
 also built: it passed the top's sign-off timing (setup +23.3 ps, hold +7.9 ps), but the ECO
-on it brought in 143 cells and needed 166 after repair, the incremental global route left an
-overflow of 43 near the hub, and its first routed database had 11 markers at the hub's inner
-corner, where extraction refused it. The base stays route 4, with its own pin order.
+did not close on it. The first ECO brought in 143 cells, added 166 after repair, and its
+routed database had 11 markers at the hub's inner corner, where extraction refused it. A
+second, with each new cell first placed at the centre of the pins it connects, needed 143
+cells on global-route estimates, but the incremental global route left an overflow of 43 near
+the hub and the routed repair found 54 endpoints missing setup; it was stopped there. The base
+stays route 4, with its own pin order.
 
 Release run
 -----------

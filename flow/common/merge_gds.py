@@ -19,4 +19,7 @@ for cell in layout.each_cell():
     if cell.is_ghost_cell():
         cell.ghost_cell = False
 
-layout.write(output)
+# no timestamps, so that one commit gives one GDS in every build
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)

@@ -849,3 +849,58 @@ checks ``bank_due`` against the model's ``write_due`` flags in every cycle. Case
 or four clusters starved at once, or starved on two banks at once, cannot arise from one
 setup port and are driven at the arbiter's ports only. At the top, every bench run must pass
 on both revisions, unchanged.
+
+Merge disable (metal revision)
+==============================
+
+The first change after the base-layer tapeout is made in metal alone, on the base revision.
+It lets software turn off the arbiter's merge, for the shader core's performance model to
+measure what merging gains. The revision is built from a patch in eco/
+(``eco/merge_disable.patch``) that make applies to a copy of the base sources, as for the
+revision with starvation priority. It does not contain starvation priority.
+
+Register changes
+----------------
+
+======= ========= ======== ====== =========== ==================================================
+Offset  Register  Domain   Access Reset       Change
+======= ========= ======== ====== =========== ==================================================
+0x000   ID        fabric   RO     0x56495502  revision 2, so that software can tell the metal
+                                              revision (base revision 0x56495501)
+0x004   CTRL      fabric   RW     0x00000000  ``[1] merge_disable`` added beside
+                                              ``[0] perf_enable``
+======= ========= ======== ====== =========== ==================================================
+
+``merge_disable`` behaves as ``perf_enable`` does. It is written in the data phase of a
+write to CTRL, a read in the cycle after that write returns the new value, and ``hresetn``
+clears it. It reaches the core domain through its own two-flop synchronizer (``viu_sync``,
+``hclk`` to ``clk``), and the arbiter reads the synchronizer's output. A core reset alone
+leaves the bit as it is. The other bits of CTRL stay read-as-zero.
+
+Arbitration with merge disabled
+-------------------------------
+
+While the synchronized ``merge_disable`` is 1, rule 3 of section Request-grant loop is
+dropped: only the winner of each bank is granted, as if no two requests carried the same
+address, and one read serves one cluster. A candidate on the winner's word is refused in that
+cycle, holds its request and is arbitrated again by round robin. Rules 1, 2, 4 and 5, the
+setup-write slots, the credits, the fetch latency and every port rule are unchanged.
+MERGE_COUNT then counts no grants, because each granted read serves exactly one cluster.
+
+The arbiter reads ``merge_disable`` afresh in every cycle, and each cycle's grants follow
+one value of it. A write that changes the bit takes effect in the core domain two or three
+``clk`` cycles after the synchronizer's first stage sees it, so the change does not line up
+with any request, and software must not rely on the cycle in which it takes effect. Results
+are bit-exact with merging on or off, and only the order and timing of grants differ. With
+merging off, a bank word that two clusters want is read twice, so the throughput can fall
+when clusters work on one primitive at once. The testbench measures the rate with merging
+off as a figure, not a target (section Throughput).
+
+Implementation in metal
+-----------------------
+
+The base layers of the base revision stay as they are, and the change reconnects spare cells
+and existing cells only (section Spare cells). No cell is added, removed, moved or resized.
+The new register and the two synchronizer flops are spare flops. These are already on
+existing clock leaves and in existing scan chains, because every spare flop is placed, clocked
+and stitched with the base. The change keeps the request-grant loop within one cycle.

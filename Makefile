@@ -52,7 +52,7 @@ build/synth/%/netlist.v: $(STAMPS)/%.synth.sum
 	test -f build/synth/$*/first_cell_count.txt || cp build/synth/$*/cell_count.txt build/synth/$*/first_cell_count.txt
 
 # layout stages, each from the database of the one before
-$(STAMPS)/%.1_floorplan.sum: build/synth/%/netlist.v flow/%/floorplan.tcl $(LEVEL_SCRIPTS) $(STAGE_SCRIPTS_1_floorplan) FORCE
+$(STAMPS)/%.1_floorplan.sum: build/synth/%/netlist.v flow/%/floorplan.tcl flow/%/pins.tcl $(LEVEL_SCRIPTS) $(STAGE_SCRIPTS_1_floorplan) FORCE
 	$(write_stamp)
 
 $(STAMPS)/%.2_pdn.sum: build/%/1_floorplan.odb flow/%/pdn.tcl $(LEVEL_SCRIPTS) FORCE

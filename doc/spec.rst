@@ -541,6 +541,18 @@ The densest edge carries 143 pins under each 90 um cluster, about 1.6 pins/um ag
 ``scan_*`` are on the north edge at the end nearest the hub, and ``rf_*`` on the south edge,
 all on M5.
 
+The pins of both levels are inputs of the floorplan, so that a change of the hub, the
+macros or a level's contents moves no pin that a neighbor wires to. flow/viu_cluster/pins.tcl
+and flow/viu_top/pins.tcl give every signal pin's layer, center and size, listed by edge
+from its south or west end, with the die that they were made for. They are written by
+scripts/write_pins.tcl (``make LEVEL-pins``) from the routed DEFs of release 1.0, and the pin
+order of doc/pin_order.rst is that of the same DEFs. The floorplan places the pins from its
+file and stops if the die differs from the file's, if a pin lies off the edge that the file
+gives it, or if a port is missing from the file. ``make LEVEL-pin-check``
+(scripts/check_pins.tcl) holds a built DEF to the file and lists each pin whose layer, place
+or shape differs. Pins change only when the file is written again from a routed DEF, and
+doc/pin_order.rst is then regenerated from the same DEF.
+
 
 Clock tree
 ==========

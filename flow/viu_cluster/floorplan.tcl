@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/pins.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -93,25 +94,9 @@ if {$north - $south - $sram_height < 12.0} {
     [expr {int(($margin + $sram_width + $sram_halo) * $dbu)}] [expr {int($north * $dbu)}]
 }
 
-# pins: hub ports near the northeast corner, register file between the output SRAMs
-set loop_pins [get_ports req_*]
-set hub_pins [get_ports {coef_* dsp_*}]
-set control_pins [get_ports {clk rst_n scan_*}]
-set rf_pins [get_ports {rf_*}]
-set die_right [expr {$width + 2 * $margin}]
-
-# The 483 hub pins need about 46 um at two M5 tracks each, so they take the whole
-# north edge from the control pins to the loop pins.
-set control_end [expr {$margin + $sram_width + 4}]
-set_io_pin_constraint -pin_names $loop_pins -region top:[expr {$die_right - 8}]-[expr {$die_right - 2}]
-set_io_pin_constraint -pin_names $hub_pins -region top:$control_end-[expr {$die_right - 8}]
-set_io_pin_constraint -pin_names $control_pins -region top:[expr {$margin + $sram_width}]-$control_end
-set_io_pin_constraint -pin_names $rf_pins -region bottom:[expr {$margin + $sram_width + $sram_halo}]-[expr {$right - $sram_width - $sram_halo}]
-
-# Pins of the north and south edges stay on one layer, because tracks of two
-# vertical layers never line up again in a mirrored copy.
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 2 \
-  -write_pin_placement $results/reports/pins.tcl
+# Pins from the committed file, which also holds the die that they were made for, so
+# that the top's abstract keeps its pins whatever moves inside the cluster
+place_committed_pins $flow_dir/viu_cluster/pins.tcl
 
 # rows around the macros, taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -7,7 +7,6 @@ set tap_distance 25
 # pins by edge
 set north_pins {req_* coef_* dsp_* clk rst_n scan_*}
 set south_pins {rf_*}
-set pin_layers {M4 M5}
 
 # placement
 set place_density 0.62

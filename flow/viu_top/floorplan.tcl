@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/pins.tcl
 
 # scan flops go in first, so that the hub region is sized with them
 puts "scan flops: [scan_swap scan_en]"
@@ -180,23 +181,9 @@ foreach inst [concat $bank_srams $header_srams] {
   }
 }
 
-# Pins: rasterizer, setup, clock and scan on the west edge, register files beneath
-# their clusters, AHB-Lite on the north edge west of the notch. Clock and scan pins
-# face the band, because cluster 0 leaves no rows for their buffers lower down.
-set cluster_top [expr {$cluster_y + $cluster_height}]
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region left:[expr {$cluster_top + 1}]-[expr {$inner_y - 6}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region left:[expr {$inner_y - 6}]-$inner_y
-set quad_top [expr {$half_height + 0.4 * ($half_height - $margin)}]
-set_io_pin_constraint -pin_names [get_ports {quad_*}] -region left:$half_height-$quad_top
-set_io_pin_constraint -pin_names [get_ports {setup_*}] -region left:$quad_top-[expr {$height - 2 * $margin}]
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:$hub_x-[expr {$inner_x - $margin}]
-foreach inst $clusters {
-  set index [string index [$inst getName] end]
-  set box [$inst getBBox]
-  set_io_pin_constraint -pin_names [get_ports rf${index}_*] \
-    -region bottom:[expr {[microns [$box xMin]] + 1}]-[expr {[microns [$box xMax]] - 1}]
-}
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 2
+# Pins from the committed file, which also holds the die that they were made for, so
+# that a change of the hub or the macros moves no pin that the neighbors wire to
+place_committed_pins $flow_dir/viu_top/pins.tcl
 
 # Rows give way to a halo around each SRAM, for its pin access, but not around the
 # clusters, which keep the rows of the port buffers beneath them. Then taps.

@@ -19,7 +19,6 @@ set hub_start_density 0.40
 set west_pins {quad_* setup_* clk rst_n scan_*}
 set north_pins {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hrdata* hresp}
 set south_pins {rf0_* rf1_* rf2_* rf3_*}
-set pin_layers {M4 M5}
 
 # power
 set supply_layers {M1 M2 M5 M8 M9}

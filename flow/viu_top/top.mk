@@ -4,7 +4,7 @@ CLUSTER_LIB_FAST := build/viu_cluster/views/viu_cluster_fast.lib
 export CLUSTER_LEF CLUSTER_LIB_SLOW CLUSTER_LIB_FAST
 
 
-.PHONY: viu_top-congestion viu_top-picture floorplan-check-test hub-check-test
+.PHONY: viu_top-congestion viu_top-picture floorplan-check-test hub-check-test pin-check-test
 
 # the top's stages read the cluster's abstract and timing views
 $(STAMPS)/viu_top.1_floorplan.sum: $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW)
@@ -17,6 +17,25 @@ $(STAMPS)/viu_top.4_cts.sum: flow/viu_top/chains.tcl
 	FLOORPLAN_DEF=$< FLOORPLAN_LEFS="$(if $(filter viu_top,$*),$(CLUSTER_LEF))" \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/$*/logs/floorplan_check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) |passed, ' build/$*/logs/floorplan_check.log; exit $$status
+
+# Committed pins of a level from the routed DEF of a release, for instance
+# make viu_top-pins PIN_DEF=build/viu_top/6_final.def PIN_RELEASE=1.0
+# The top's DEF is read with the cluster's abstract, or with PIN_LEFS where given.
+PIN_LEFS ?= $(CLUSTER_LEF)
+%-pins: scripts/write_pins.tcl flow/common/pins.tcl
+	test -n "$(PIN_DEF)" -a -n "$(PIN_RELEASE)" || (echo "make $@ needs PIN_DEF and PIN_RELEASE"; exit 1)
+	mkdir -p build/$*/logs
+	PIN_DEF=$(PIN_DEF) PIN_RELEASE=$(PIN_RELEASE) PIN_FILE=flow/$*/pins.tcl PIN_LEFS="$(if $(filter viu_top,$*),$(PIN_LEFS))" \
+	  openroad -no_init -no_splash -exit scripts/write_pins.tcl > build/$*/logs/write_pins.log 2>&1 \
+	  || (tail -20 build/$*/logs/write_pins.log; exit 1)
+	tail -1 build/$*/logs/write_pins.log
+
+# pins and die of a level's placed DEF, or of PIN_CHECK_DEF, against its committed pins
+%-pin-check: $$(or $$(PIN_CHECK_DEF),build/$$*/3_place.def) scripts/check_pins.tcl flow/common/pins.tcl flow/%/pins.tcl
+	mkdir -p build/$*/logs
+	PIN_DEF=$< PIN_LEFS="$(if $(filter viu_top,$*),$(CLUSTER_LEF))" \
+	  openroad -no_init -no_splash -exit scripts/check_pins.tcl > build/$*/logs/pin_check.log 2>&1; \
+	  status=$$?; grep -E '^(  |PASS |FAIL |[0-9]+ passed, )' build/$*/logs/pin_check.log; exit $$status
 
 # global route of the placed top in OpenROAD, for the congestion map of the band
 viu_top-congestion: build/viu_top/3_place.def flow/viu_top/congestion.tcl
@@ -51,3 +70,14 @@ hub-check-test: build/viu_top/3_place.def scripts/check_floorplan.tcl $(CLUSTER_
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/floorplan_check/hub_far.log 2>&1
 	grep -E '^FAIL hub: .* 20\.00 um from the inner corner' build/floorplan_check/hub_far.log
 	grep -E '^[0-9]+ passed, [1-9][0-9]* failed' build/floorplan_check/hub_far.log
+
+# the pin check must fail on the cluster's placed DEF with req_grant moved 0.096 um east
+pin-check-test: build/viu_cluster/3_place.def scripts/check_pins.tcl flow/viu_cluster/pins.tcl
+	mkdir -p build/pin_check
+	perl -0777 -pe 's/(- req_grant \+ NET req_grant .*?\+ PLACED \( )(\d+)/$$1 . ($$2 + 96)/se or die "no req_grant\n"' \
+	  $< > build/pin_check/req_grant_moved.def
+	! PIN_DEF=build/pin_check/req_grant_moved.def openroad -no_init -no_splash -exit scripts/check_pins.tcl \
+	  > build/pin_check/req_grant_moved.log 2>&1
+	grep -E '^  req_grant: M5 at \(' build/pin_check/req_grant_moved.log
+	grep -E '^FAIL pins: 1 of [0-9]+ ports differ from the file: req_grant$$' build/pin_check/req_grant_moved.log
+	grep -E '^PASS die: ' build/pin_check/req_grant_moved.log

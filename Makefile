@@ -37,8 +37,8 @@ FORCE:
 
 # scripts of each stage, besides the level's setup, settings and constraints
 LEVEL_SCRIPTS = flow/common/setup.tcl constraints/$$*.sdc $$(wildcard flow/$$*/setup.tcl flow/$$*/settings.tcl)
-STAGE_SCRIPTS_1_floorplan := flow/common/scan.tcl
-STAGE_SCRIPTS_3_place := flow/common/scan.tcl flow/common/report.tcl
+STAGE_SCRIPTS_1_floorplan := flow/common/scan.tcl flow/common/pins.tcl
+STAGE_SCRIPTS_3_place := flow/common/scan.tcl flow/common/report.tcl flow/common/spares.tcl
 STAGE_SCRIPTS_4_cts := flow/common/clock.tcl flow/common/scan.tcl flow/common/report.tcl
 STAGE_SCRIPTS_5_route := flow/common/report.tcl
 STAGE_SCRIPTS_6_final := flow/common/report.tcl

@@ -592,6 +592,72 @@ supply over its whole length, so the parent must contact each strap, and its own
 the straps comes on top of the block's 2.5%.
 
 
+Spare cells
+===========
+
+Both levels carry spare cells, so that a change after the base-layer tapeout can be made in
+metal alone. The spares are grouped, and every group holds the same 16 cells around one tie
+cell.
+
+=========== ================== ===== ==================================================
+Kind        Cell (RVT)         Count Use
+=========== ================== ===== ==================================================
+tie         ``TIELOx1``        1     holds every input of the group low
+inv         ``INVx2``          2     polarity, short repeaters
+nand2       ``NAND2x1``        2     gating, decode
+nor2        ``NOR2x1``         2     gating, decode
+and2        ``AND2x2``         1     gating
+or2         ``OR2x2``          1     gating
+xor2        ``XOR2x1``         1     compare, parity
+ao21        ``AO21x1``         1     set and hold terms
+oa21        ``OA21x2``         1     reset and enable terms
+ao22        ``AO22x1``         1     two-way select
+buf         ``BUFx4``          1     a longer new net
+flop        ``SDFHx1``         2     new state bits
+=========== ================== ===== ==================================================
+
+A group of 15 cells is enough for a change of one or two flops and about a dozen gates next
+to the logic that it changes, and a larger change takes the groups around it. Every gate
+input, the flops' D and the buffer's input are tied to the group's tie cell. The outputs are
+left open. The flops are clocked from the clock port of the registers around them (``clk``,
+or ``hclk`` beside the AHB-Lite registers) before the clock tree is built, so they are sinks
+of existing leaves, and their SE pins are on ``scan_en``. The scan chains are stitched
+through them with the other flops, by location, so a spare flop already has its clock leaf
+and its place in a chain when a change makes it a functional register.
+
+Cells are named ``spareNN_KIND_I`` (for example ``spare07_nand2_1`` or ``spare07_flop_0``), with
+the group number ``NN`` and the tie cell ``spareNN_tie`` on net ``spareNN_low``.
+
+Groups are placed after the first global placement, which shows where each unit's logic
+lies. One group goes to every bin of a square grid in which the placed cells fill at least a
+set share of the bin, at the centroid of those cells, so every unit gets groups in proportion
+to its placed logic. More groups are placed on a small ring around the centroid of the
+registers that later changes are most likely to touch. A group whose place lies in the hub
+region joins it. The groups are legalized, then fixed, before the scan chains and the clock
+tree are built. The gates and the tie cells are dont_touch, so that no repair sizes, buffers
+or removes them. The flops are not, because the tree builder refuses dont_touch sinks, but
+they are fixed in place and have no timing path that a repair would work on.
+
+============ ===== ======== ============================================================
+Level        Pitch Bin fill Focus groups
+============ ===== ======== ============================================================
+viu_cluster  20 um 25%      request (``u_request.*``) 2, sequencer (``u_sequencer.*``) 2
+viu_top      35 um 10%      bank arbiter and bank ports (``u_arbiter.*``, ``u_bank*.port_*``)
+                            3, AHB-Lite registers (``u_ahb.*``) 2, core registers
+                            (``u_core_regs.*``) 2, dispatcher control
+                            (``u_dispatch.u_credit*``, ``token_*``, ``issue_*``) 2
+============ ===== ======== ============================================================
+
+The cluster's logic fills its core densely, so a fine grid with a high bin fill covers it.
+The top's logic is spread thinly over the L between the SRAM stacks and the band, so its grid
+is coarser and takes bins with less logic in them.
+
+The spares are not counted in the starting utilization, which stays 53% in the cluster with
+the spares on top. Their count and their share of the placed cell area are given in the
+placement report of each level and in the run records. Changes made as an ECO that may add
+cells, such as the revision with starvation priority, leave the spares alone, because they
+are kept for changes after tapeout.
+
 Timing budgets
 ==============
 

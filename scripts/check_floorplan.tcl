@@ -205,13 +205,17 @@ proc pin_boxes {bterm} {
 }
 
 # standard-cell area at the start of placement: cells from synthesis, scan flops
-# and taps, without the buffers and ties that placement and repair added
+# and taps, without the buffers and ties that placement and repair added, and with
+# the spare cells counted apart
 if {$level eq "viu_cluster"} {
   check utilization {
     set setting [expr {100.0 * [setting utilization]}]
     set cell_area 0.0
+    set spare_area 0.0
     foreach inst $cells {
-      if {[$inst getSourceType] ne "TIMING"} {
+      if {[string match spare* [$inst getName]]} {
+        set spare_area [expr {$spare_area + [master_area $inst]}]
+      } elseif {[$inst getSourceType] ne "TIMING"} {
         set cell_area [expr {$cell_area + [master_area $inst]}]
       }
     }
@@ -234,8 +238,9 @@ if {$level eq "viu_cluster"} {
     }
     set measured [expr {100 * $cell_area / ($core - $macro_area)}]
     list [expr {abs($measured - $goal(utilization)) <= $goal(utilization_tolerance) && $setting == $goal(utilization)}] \
-      [format "%.1f%% measured, %.1f%% set, target %.1f%% within %.1f points (%.0f um2 of cells in %.0f um2)" \
-        $measured $setting $goal(utilization) $goal(utilization_tolerance) $cell_area [expr {$core - $macro_area}]]
+      [format "%.1f%% measured, %.1f%% set, target %.1f%% within %.1f points (%.0f um2 of cells in %.0f um2; spares %.0f um2 apart, %.1f%%)" \
+        $measured $setting $goal(utilization) $goal(utilization_tolerance) $cell_area [expr {$core - $macro_area}] \
+        $spare_area [expr {100 * $spare_area / ($core - $macro_area)}]]
   }
 }
 

@@ -1,10 +1,16 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # a first placement by wire length orders the scan chains
 global_placement -density $place_density -skip_io
+
+# spare groups over the placed logic, legalized and fixed before the chains take them
+spare_insert
+detailed_placement
+spare_fix
 
 # two clk chains, west half and east half, each through columns
 set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} [scan_flops clk]]
@@ -21,6 +27,7 @@ repair_design
 detailed_placement
 check_placement
 
+spare_report
 estimate_parasitics -placement
 report_stage 3_place {
   "request register to request port" "" {req_valid req_addr[*] req_final}

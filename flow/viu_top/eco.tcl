@@ -214,6 +214,11 @@ detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer $b
 # the routed repair, bounded as above (ECO_ROUTED_REPAIR)
 source $::env(ECO_ROUTED_REPAIR)
 unset_dont_touch [get_cells [lmap name $kept {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]]
+foreach inst [$block getInsts] {
+  if {[is_spare $inst] && [$inst findITerm CLK] eq "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
 filler_placement $fill_masters
 global_connect
 check_placement

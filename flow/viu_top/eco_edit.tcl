@@ -20,6 +20,11 @@ proc move_loads {from to} {
   }
 }
 
+# spare cells are kept for changes in metal alone
+proc is_spare {inst} {
+  string match spare* [$inst getName]
+}
+
 proc is_inverter {inst} {
   string match INVx* [[$inst getMaster] getName]
 }
@@ -59,7 +64,7 @@ proc fold_inverters {names} {
       set other ""
       foreach term [signal_loads $in] {
         set inst [$term getInst]
-        if {$inst ne $inverter && [is_inverter $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        if {$inst ne $inverter && [is_inverter $inst] && [[$inst findITerm Y] getNet] ne "NULL" && ![is_spare $inst]} {
           set other $inst
           break
         }
@@ -97,7 +102,7 @@ proc fold_inverters {names} {
 }
 
 # New tie cells give way to the nearest tie cell of the same kind, of the base revision
-# where it has one.
+# where it has one. Spare groups keep their own.
 proc share_ties {names base} {
   set shared 0
   foreach name $names {
@@ -108,7 +113,7 @@ proc share_ties {names base} {
     set nearest ""
     set distance 1e18
     foreach inst [$::block getInsts] {
-      if {![dict exists $base [$inst getName]] || ![string match ${kind}* [[$inst getMaster] getName]]} continue
+      if {![dict exists $base [$inst getName]] || ![string match ${kind}* [[$inst getMaster] getName]] || [is_spare $inst]} continue
       lassign [$inst getLocation] other_x other_y
       set length [expr {abs($other_x - $x) + abs($other_y - $y)}]
       if {$length < $distance} {

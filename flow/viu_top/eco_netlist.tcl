@@ -6,6 +6,15 @@ source $flow_dir/common/scan.tcl
 
 set enable [[$block findBTerm scan_en] getNet]
 
+proc output_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
 proc output_net {inst pin} {
   set term [$inst findITerm $pin]
   set net [$term getNet]
@@ -56,6 +65,28 @@ proc replace_master {inst master} {
 set channel [open $::env(SCAN_MAP)]
 set records [split [string trim [read $channel]] \n]
 close $channel
+
+# spare cells as the base has them, each group's inputs on its tie cell
+set spares 0
+foreach record $records {
+  if {[lindex $record 0] ne "spare"} continue
+  lassign $record kind name master clock
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  regexp {^(spare[0-9]+)_} $name -> group
+  if {[string match *_tie $name]} {
+    [output_term $inst] connect [odb::dbNet_create $block ${group}_low]
+  }
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal]} continue
+    switch [[$term getMTerm] getName] {
+      CLK {$term connect [[$block findBTerm $clock] getNet]}
+      SE - SI {}
+      default {$term connect [$block findNet ${group}_low]}
+    }
+  }
+  incr spares
+}
+puts "spare cells: $spares"
 
 # the flops first, so that every source has its net
 set flops 0

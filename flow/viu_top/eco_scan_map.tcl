@@ -49,6 +49,22 @@ foreach library [[ord::get_db] getLibs] {
 }
 
 set map [open $::env(SCAN_MAP) w]
+
+# spare cells, which the revision keeps as the base has them: tie cells first, then
+# gates and flops, each flop with the clock port of its tree
+set hclk_flops [dict create]
+foreach cell [all_registers -clock hclk -edge_triggered -cells] {
+  dict set hclk_flops [get_full_name $cell] 1
+}
+set spares [lmap inst [$block getInsts] {expr {[string match spare* [$inst getName]] ? $inst : [continue]}}]
+foreach inst [lsort -command {apply {{a b} {expr {[string match *_tie [$b getName]] - [string match *_tie [$a getName]]}}}} $spares] {
+  set clock ""
+  if {[$inst findITerm CLK] ne "NULL"} {
+    set clock [expr {[dict exists $hclk_flops [$inst getName]] ? "hclk" : "clk"}]
+  }
+  puts $map [list spare [$inst getName] [[$inst getMaster] getName] $clock]
+}
+
 set flops 0
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]

@@ -1,10 +1,16 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # a first placement by wire length orders the scan chains
 global_placement -density $place_density -skip_io
+
+# spare groups over the placed logic, legalized and fixed before the chains take them
+spare_insert
+detailed_placement
+spare_fix
 
 # cluster chains leave through the top's scan outputs with the same index
 proc scan_pass {cluster index port} {
@@ -56,6 +62,7 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+spare_report
 estimate_parasitics -placement
 release_loop_margin
 report_stage 3_place

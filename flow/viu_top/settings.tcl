@@ -29,6 +29,23 @@ set mesh_width 1.6
 set place_density 0.55
 set scan_column 20
 
+# spare cells, one group on each bin of the grid that the logic fills, more at the focus
+set spare_group {
+  inv INVx2 2 nand2 NAND2x1 2 nor2 NOR2x1 2 and2 AND2x2 1 or2 OR2x2 1 xor2 XOR2x1 1
+  ao21 AO21x1 1 oa21 OA21x2 1 ao22 AO22x1 1 buf BUFx4 1 flop SDFHx1 2
+}
+set spare_vt R
+set spare_clocks {clk hclk}
+set spare_pitch 35
+set spare_bin_fill 0.10
+set spare_focus_radius 6
+set spare_focus {
+  arbiter {u_arbiter.* u_bank*.port_*} 3
+  ahb {u_ahb.*} 2
+  core_registers {u_core_regs.*} 2
+  dispatch_control {u_dispatch.u_credit* u_dispatch.token_* u_dispatch.issue_*} 2
+}
+
 # clock
 set clock_leaf_sinks 16
 set clock_max_skew 30

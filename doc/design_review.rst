@@ -225,10 +225,20 @@ not yet shown to be covered.
        cycles (874,855 with a write in its fifth cycle) found no difference and never a
        starved cluster beside a fifth-cycle write. ``make arb-rule-compare-fail-test``
        drops the request rule, and the search then finds the case of row 18 in cycle 5.
-       The comparison covers the models on one bank, not the RTL or the ports of
-       ``viu_top``.
-     - passes: ``make arb-eco-test``, the twelve top-level runs on both revisions, and both
-       rule comparisons
+       The comparison covers the models on one bank. ``make revision-compare-test``
+       (tests/port_trace.sv, tests/revision_compare.mk, in ``make own-checks-eco``) runs
+       the RTL of both revisions on the bench's twelve runs and compares every port of
+       ``viu_top`` in every cycle of each clock: 236,152 core and 119,937 fabric cycles
+       a revision, all equal. The bench starves a cluster in only 14 cycles (all in
+       ``test=conflicts``, alone on its bank) and never beside a write in its fifth cycle,
+       so this run shows that the revision disturbs nothing on the bench's traffic and the
+       proof still rests on the rule comparison. ``make revision-compare-fail-test``
+       plants a pointer that stays put after a starved win
+       (tests/cases/starved_win_keeps_pointer.patch), and the comparison fails at core
+       cycle 6105 of ``test=conflicts`` on ``setup_free_id``, where the bench itself
+       passes.
+     - passes: ``make arb-eco-test``, the twelve top-level runs on both revisions, both
+       rule comparisons and the port comparison of the two revisions
    * - 18
      - The specification said that the revision differs from the base only after a cycle
        blocked by a setup write. At the arbiter's own ports a cluster that wins in cycle

@@ -73,19 +73,39 @@ whole length, so the parent's grid must contact each of the 48 shapes. The paren
 up to the pins is not part of the figures below.
 
 The static IR-drop limit of 2.5% of the supply on each rail is shared between the block's
-levels, because their drops add. Each SRAM is taken at 3 mW, 9 mW for a cluster and 27 mW
-for the top's own nine.
+levels, because their drops add. A cluster may drop 0.5% (3.5 mV) from its M6 supply pins to
+its cells and SRAMs, and the top 2.0% (14 mV) from its M9 pins to its cells, its SRAMs and
+the cluster pins (doc/spec.rst, section Power grid and IR drop). The figures below are the
+worst drop on each rail in the release 1.0 run, the same in both revisions. The top's worst
+drop is the largest anywhere on its grid, so the sum of the two levels bounds the drop at
+every cell of a cluster. The top's worst points lie at the header SRAM (``VDD``) and at a
+bank SRAM (``VSS``) in the northwest quadrant.
 
-========= ============= ====================================== ===========================
-Level     Share         Measured                               Run
-========= ============= ====================================== ===========================
-cluster   0.5% (3.5 mV) 0.18%                                  release 1.0
-top       2.0% (14 mV)  1.69% on ``VDD``, 1.52% on ``VSS``     release 1.0
-========= ============= ====================================== ===========================
+=========== ============== ================ ================ ==================
+Level       Share          ``VDD``          ``VSS``          Margin, worse rail
+=========== ============== ================ ================ ==================
+cluster     0.5% (3.5 mV)  0.18% (1.26 mV)  0.18% (1.26 mV)  0.32% (2.2 mV)
+top         2.0% (14 mV)   1.69% (11.8 mV)  1.52% (10.7 mV)  0.31% (2.2 mV)
+both levels 2.5% (17.5 mV) 1.87% (13.1 mV)  1.70% (11.9 mV)  0.63% (4.4 mV)
+=========== ============== ================ ================ ==================
 
-The sign-off's power figure under the sustained workload, at the typical corner, is 31.8 mW
-for a cluster and 200.5 mW for the whole block in either revision, each cluster counted with
-its own 31.8 mW (release 1.0).
+The drop is computed at the power of the sign-off's power check, which is taken at the
+typical corner (TT, 0.70 V, 25 C) with the activity of the sustained workload (6.39 us of
+simulation, ``clk`` at 1.0 GHz). That power holds the cells, each SRAM's power from its
+Liberty view at that activity (2.83 mW), and the 3 mW assumed for each SRAM by the IR-drop
+target, which the sign-off adds on top. Each SRAM therefore counts at 5.83 mW, and each
+cluster counts at the top with the 31.8 mW of its own run. Since the SRAMs count at nearly
+twice the assumed 3 mW, the drop figures err on the safe side. The parts below are summed
+from the power check's instance list, and both revisions give the same figures.
+
+========================== ============ ==================================
+Part                       Cluster      Whole block
+========================== ============ ==================================
+cells                      14.3 mW      78.1 mW (top 21.0, clusters 57.1)
+SRAMs, Liberty power       8.5 mW (3)   59.4 mW (21)
+SRAMs, 3 mW added for each 9.0 mW       63.0 mW
+total                      31.8 mW      200.5 mW
+========================== ============ ==================================
 
 
 Clocks and resets
@@ -260,9 +280,11 @@ Estimates
 =========
 
 The SRAMs have a typical timing view only, timed at SS and FF with a 10% derate, and their
-power is taken at 3 mW each. Every figure that includes the SRAMs is therefore an estimate:
+power is that view's with 3 mW added for each. Every figure that includes the SRAMs is
+therefore an estimate:
 
 - the setup and hold slack of both levels and the flat timing (release 1.0), since they
   contain the paths into and out of the SRAMs
 - the timing models at SS and FF, wherever a path to or from a port passes an SRAM
-- the power figures and the IR drop of both levels, which take 3 mW for each SRAM
+- the power figures and the IR drop of both levels, which take each SRAM at its Liberty
+  power with 3 mW added

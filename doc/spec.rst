@@ -580,9 +580,10 @@ The static IR-drop limit of 2.5% of the supply on each rail is shared between th
 because their drops add. A cluster may drop 0.5% (3.5 mV at 0.7 V) from its M6 supply pins
 to its cells and SRAM rails, and the top may drop 2.0% (14 mV) from its M8 and M9 mesh to
 its cells, its SRAMs and the cluster supply pins. The mesh reaches the clusters' M6 pins and
-the SRAMs' M4 rails through stacked vias. Each SRAM is taken at 3 mW, so a cluster carries
-9 mW of SRAM power and the top 27 mW. Logic power comes from the activity of the sustained
-workload.
+the SRAMs' M4 rails through stacked vias. Each SRAM counts with its Liberty power under the
+sustained workload (about 2.83 mW at TT) plus the 3 mW assumed for it, so a cluster carries
+17.5 mW of SRAM power and the top's nine SRAMs 52.4 mW. Logic power comes from the activity
+of the sustained workload.
 
 The parent's grid feeds the block at its M9 supply pins, which are the mesh straps
 themselves. Each rail has straps 1.6 um wide at a pitch of 21.6 um, VDD and VSS alternating
@@ -754,13 +755,17 @@ Cluster port                                     Budget Derivation
 Size and lane count
 ===================
 
-============== ================== ===== ===========================
-Level          Cells, planned     SRAMs Core area, planned
-============== ================== ===== ===========================
-cluster, each  about 25,000       3     9,000 um2
-top, own logic 20,000 to 30,000   9     northwest quadrant and band
-whole block    120,000 to 130,000 21    L of 88,305 um2
-============== ================== ===== ===========================
+============== ==================== ===== ===========================
+Level          Cells, estimated     SRAMs Core area, planned
+============== ==================== ===== ===========================
+cluster, each  about 25,000         3     9,000 um2
+top, own logic about 20,000         9     northwest quadrant and band
+whole block    about 120,000 placed 21    L of 88,305 um2
+============== ==================== ===== ===========================
+
+The estimates are the requirements' (section Size). The design review put the top's own
+logic nearer 30,000 cells, because the dispatcher computes five multiplications and two
+additions a pixel (doc/design_review.rst).
 
 ``LANES`` is 1 or 2, and the value is the one that brings the cluster nearest 25,000 cells
 in trial synthesis. It was planned at 1. The choice changes the throughput to ``4 * LANES``
@@ -780,6 +785,47 @@ cluster, each            14,500          21,559
 top, own logic           27,954          39,195
 whole block              85,954          125,431
 ======================== =============== ===============
+
+Release 1.0 (runs/release_1_0.rst) gave the counts below. Cells at synthesis are the
+standard cells of the synthesized netlist, without SRAMs and clusters. Placed cells are the
+standard cells of the final layout without fill, decap and taps, which the sign-off reports
+as ``placed_cells``. The block counts four clusters.
+
+============== ========= ========= ======= ==================================
+Level          Estimate  Synthesis Placed  Placed against the estimate
+============== ========= ========= ======= ==================================
+cluster, each  25,000    21,559    25,855  +3% (synthesis -14%)
+top, own logic 20,000    39,320    55,195  +176% (synthesis +97%)
+whole block    120,000   125,556   158,615 +32% (synthesis +5%)
+============== ========= ========= ======= ==================================
+
+The cluster is short of its estimate at synthesis, because one lane is about 8,000 cells,
+and ``LANES = 2`` comes nearest. The top is twice its estimate at synthesis. Its dispatcher
+grows from 13,856 to 24,330 cells with the second lane, since it evaluates two pixels a cycle
+with a reciprocal pipeline each, and the crossbar holds four 384-bit registers. The
+synthesized block is within 5% of 120,000 cells, but the layout adds 33,059 cells, so the
+placed block is 32% over. ``make cell-kinds`` (scripts/cell_kinds.tcl) gives the placed cells
+of release 1.0 by kind:
+
+=================================== ======= =======
+Kind                                Cluster Top
+=================================== ======= =======
+logic from synthesis                21,520  38,960
+logic rebuilt by timing repair      0       424
+repeaters and repair buffers        896     11,159
+hold buffers                        2,477   2,244
+clock tree                          151     818
+tie cells                           168     726
+port buffers                        643     864
+placed cells                        25,855  55,195
+=================================== ======= =======
+
+At the top, one placed cell in five is a repeater on the long wires of the L: 5,402 stand in
+the band above the clusters, 5,077 in the northwest quadrant around the SRAM stacks and 648
+in the hub. In the cluster, one cell in ten is a hold buffer, on paths into SRAM inputs, scan
+paths and paths from the SRAM outputs. Each constant input of an SRAM or a register gets a
+tie cell of its own. Release 1.1 adds the spare cells of section Spare cells on top of these
+counts.
 
 At most 25% of the cells at each level are SLVT cells.
 

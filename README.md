@@ -39,13 +39,25 @@ once.
 | Die outline | cluster 11,870 um2, top 141,004 um2 | cluster 11,869 um2; top's box 141,004 um2 (L of 105,753 um2) | the same |
 | Starting utilization in the cluster | 53% | 52.6% (floorplan check) | the same cluster |
 | Channels between clusters | at most 12 um | 11.496 um (floorplan check) | the same |
-| SLVT share | at most 25% of cells | cluster 9.6%, top 14.4%, block 11.3% | top 14.6%, block 11.3% |
-| Static IR drop | 0.5% in a cluster, 2.0% at the top | cluster 0.18%; top 1.69% (VDD), 1.52% (VSS) | top 1.69% (VDD), 1.52% (VSS) |
-| Power (estimate, TT, 3 mW an SRAM) | none | cluster 31.8 mW; whole block 200.5 mW | whole block 200.5 mW |
+| SLVT share | at most 25% of cells | of the placed cells: cluster 9.6%, top 14.4%, block 11.3% | top 14.6%, block 11.3% |
+| Static IR drop | 2.5% a rail, shared as 0.5% in a cluster and 2.0% at the top | cluster 0.18%; top 1.69% (VDD), 1.52% (VSS); both levels together 1.87% (VDD), 1.70% (VSS) | the same |
+| Power at TT under the sustained workload (estimate) | none | cluster 31.8 mW; whole block 200.5 mW | whole block 200.5 mW |
 | Coefficient fetch | at most 6 cycles | 4 cycles by construction (doc/spec.rst) | the same |
-| Cells | cluster about 25,000, block about 120,000 | cluster 21,559, top 39,320 at synthesis; 125,501 placed in all | top 39,413 at synthesis |
-| ECO: cells added, moved | at most 150, at most 400 | n/a | 147 and 22 (23 removed, 52 resized) |
+| Cells | cluster about 25,000, top about 20,000 of its own, block about 120,000 placed | at synthesis: cluster 21,559, top 39,320, block 125,556; placed: cluster 25,855, top 55,195, block 158,615 | at synthesis: top 39,413, block 125,649; placed: top 55,319, block 158,739 |
+| ECO: cells added, moved | at most 150, at most 400 | n/a | 147 added and 22 moved against the base's routed DEF (23 removed, 52 resized) |
 | Cluster databases across the ECO | unchanged | n/a | GDS, netlist, LEF and Liberty checksums equal before and after |
+
+Cells at synthesis are the standard cells of a level's synthesized netlist, SRAMs and
+clusters aside (the sign-off's `synth_cells`). Placed cells are the standard cells of the
+final layout less fill, decap and taps, as the sign-off's `placed_cells` and the project's
+target check count them, and `make cell-kinds` sorts them by kind. Block figures count all
+four clusters.
+
+The power figure is the sign-off's at TT (0.70 V, 25 C) with the activity of the sustained
+workload. It holds the cells, each SRAM's Liberty power at that activity (about 2.8 mW) and
+the 3 mW assumed for each SRAM by the IR-drop target, which the sign-off adds on top. An
+SRAM therefore counts at about 5.8 mW (doc/integration.rst, section Power). The IR drop is
+computed at the same power, so it errs on the safe side.
 
 ## Status
 
@@ -68,9 +80,9 @@ there. The cluster's mutant survivor 11, a clock gate held open, changes only po
 sign-off's bench may not reach inside the design, so the project's own clock-gate check
 catches it instead, and it stays a survivor in the sign-off's count. The top's survivors 92
 and 95, in both revisions, were proved to change no output of their modules
-(runs/make_signoff1.rst). SRAM timing and power rest on a typical-only view with a 10% derate
-and 3 mW for each SRAM, so those figures are estimates, and the top's IR drop is taken with
-ideal supplies at its M9 straps.
+(runs/make_signoff1.rst). SRAM timing rests on a typical-only view with a 10% derate, and
+SRAM power on that view's power with 3 mW added for each SRAM, so those figures are
+estimates, and the top's IR drop is taken with ideal supplies at its M9 straps.
 
 ## Building and testing
 

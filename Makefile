@@ -115,6 +115,7 @@ endef
 $(foreach level,viu_cluster viu_top,$(eval $(call gds_rule,$(level))))
 
 include eco/eco.mk eco/eco_tests.mk
+include eco/metal.mk
 include flow/handoff.mk
 
 # timing views of a hardened level, one session a corner, from constraints without drivers
@@ -172,14 +173,19 @@ ci-signoff-%:
 ci-signoff-viu_top_eco: eco-sources
 	signoff run signoff/viu_top_eco.toml --only lock,design,bench -j $(THREADS) --out build/ci/signoff/viu_top_eco
 
+# the metal revision, likewise
+ci-signoff-viu_top_metal: metal-sources
+	signoff run signoff/viu_top_metal.toml --only lock,design,bench -j $(THREADS) --out build/ci/signoff/viu_top_metal
+
 ci-signoff:
-	$(MAKE) --no-print-directory -j 3 ci-signoff-viu_top ci-signoff-viu_cluster ci-signoff-viu_top_eco
+	$(MAKE) --no-print-directory -j 4 ci-signoff-viu_top ci-signoff-viu_cluster ci-signoff-viu_top_eco ci-signoff-viu_top_metal
 
 # Every step runs even after one has failed, so that a landing shows all its faults.
 CI_STEPS := ci-signoff \
 	model-test arb-test arb-model-eco-test arb-eco-test arb-rule-compare-test arb-rule-compare-fail-test fp-units-test \
+	arb-metal-test arb-metal-fail-test \
 	ci-flow ci-early-viu_cluster ci-early-viu_top \
-	viu_cluster-floorplan-check floorplan-check-test pin-order-test clock-gate-check
+	viu_cluster-floorplan-check floorplan-check-test viu_cluster-pin-check pin-check-test pin-order-test clock-gate-check
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
@@ -200,9 +206,9 @@ clean-%:
 
 # Every level from a clean checkout to GDS, then the sign-off runs and the project's own
 # checks, each of them run whatever the others gave. The revision with starvation
-# priority follows the base, whose routed database it starts from.
-.PHONY: signoff signoff-base signoff-eco
-signoff: signoff-base signoff-eco
+# priority and the metal revision follow the base, whose routed database each starts from.
+.PHONY: signoff signoff-base signoff-eco signoff-metal
+signoff: signoff-base signoff-eco signoff-metal
 
 # SIGNOFF_FLAGS=--release applies the release bars to each run
 SIGNOFF_FLAGS ?=
@@ -218,6 +224,12 @@ signoff-eco: viu_top_eco-final
 	status=0; \
 	signoff run signoff/viu_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-eco arb-eco-test || status=1; \
+	exit $$status
+
+signoff-metal: viu_top_metal-final
+	status=0; \
+	signoff run signoff/viu_top_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-metal || status=1; \
 	exit $$status
 
 # layout picture of a level's final DEF, for the run records

@@ -263,8 +263,10 @@ Registers
 ====== ============== ======== ====== =========== ===========================================
 Offset Name           Domain   Access Reset       Fields
 ====== ============== ======== ====== =========== ===========================================
-0x000  ID             fabric   RO     0x56495501  ``[31:0]`` identification
-0x004  CTRL           fabric   RW     0x00000000  ``[0] perf_enable``
+0x000  ID             fabric   RO     0x56495501  ``[31:0]`` identification, 0x56495502 in the metal
+                                                  revision
+0x004  CTRL           fabric   RW     0x00000000  ``[0] perf_enable``, ``[1] merge_disable`` in the
+                                                  metal revision
 0x008  FSTATUS        fabric   RO     core state  ``[0] core_in_reset``
 0x00C  SCRATCH        fabric   RW     0x00000000  ``[31:0]`` free for software
 0x010  STATUS         core     RO     0x00000080  ``[6:0] valid_count``, ``[7] idle``

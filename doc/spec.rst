@@ -303,6 +303,7 @@ register request, address and write data ``hclk`` to ``clk`` four-phase handshak
 register acknowledge and read data       ``clk`` to ``hclk`` four-phase handshake, data held while
                                                              the acknowledge is high
 ``perf_enable``                          ``hclk`` to ``clk`` ``viu_sync``
+``merge_disable`` (metal revision)       ``hclk`` to ``clk`` ``viu_sync``
 core reset flag                          ``clk`` to ``hclk`` stretched on the core side, then ``viu_sync``
 ======================================== =================== ========================================
 

@@ -266,10 +266,15 @@ package viu_ref_pkg;
 
   // bank_block[b] is set while a setup write to bank b is in its fifth cycle of waiting or
   // later. With starvation priority the model keeps the write that a starved read put off
-  // and blocks the bank for it in the next cycle, whatever bank_block says then.
+  // and blocks the bank for it in the next cycle, whatever bank_block says then. In the
+  // metal revision merge_disable is the arbiter's synchronized CTRL bit of this cycle.
   function automatic void ref_arb_step(inout ref_arb_state_t state, input logic [3:0] req_valid,
                                        input logic [3:0][7:0] req_addr, input logic [3:0] bank_block,
+`ifdef VIU_MERGE_DISABLE
+                                       output logic [3:0] grant, input logic merge_disable = 1'b0);
+`else
                                        output logic [3:0] grant);
+`endif
     ref_arb_state_t next;
     int winner;
     int cluster;
@@ -320,6 +325,16 @@ package viu_ref_pkg;
             grant[i] = 1'b1;
           end
         end
+`ifdef VIU_MERGE_DISABLE
+        // without the merge the winner alone is granted at this bank
+        if (merge_disable) begin
+          for (int i = 0; i < 4; i++) begin
+            if (i != winner && int'(req_addr[i][3:2]) == bank) begin
+              grant[i] = 1'b0;
+            end
+          end
+        end
+`endif
         next.ptr[bank] = 2'(winner + 1);
       end
     end

@@ -20,7 +20,13 @@ module viu_tb;
   localparam logic [11:0] REG_REFUSE_COUNT = 12'h020;
   localparam logic [11:0] REG_MERGE_COUNT = 12'h024;
 
+`ifdef VIU_MERGE_DISABLE
+  localparam logic [31:0] ID_VALUE = 32'h5649_5502;
+  localparam logic [31:0] CTRL_BITS = 32'h0000_0003;
+`else
   localparam logic [31:0] ID_VALUE = 32'h5649_5501;
+  localparam logic [31:0] CTRL_BITS = 32'h0000_0001;
+`endif
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0080;
 
   // core reset latency in clk edges, counted from the first edge at which rst_n is low
@@ -325,6 +331,14 @@ module viu_tb;
   int rf_burst_left [4];
   bit rf_burst_ready [4];
   logic [3:0] rf_hold = '0;
+
+`ifdef VIU_MERGE_DISABLE
+  // CTRL.merge_disable as the run last wrote it
+  bit merge_disabled = 1'b0;
+  logic [31:0] merge_held = '0;
+  int merge_switches = 0;
+  int merge_pulses = 0;
+`endif
 
   // driver state
   bit quad_presented = 1'b0;
@@ -1651,6 +1665,13 @@ module viu_tb;
     end_ns = $realtime;
     traffic_prims_left = 0;
     throughput = real'(window_beats) / (real'(window_end - window_start) * real'(LANES));
+`ifdef VIU_MERGE_DISABLE
+    // measured for the record, with no target
+    if (merge_disabled) begin
+      $display("FIGURE lane_throughput_merge_disabled %.4f", throughput);
+      return;
+    end
+`endif
     $display("FIGURE lane_throughput %.4f", throughput);
     $display("FIGURE steady_start_ns %.1f", start_ns);
     $display("FIGURE steady_end_ns %.1f", end_ns);
@@ -2101,9 +2122,9 @@ module viu_tb;
     ahb_set(REG_ERROR, 32'hFFFF_FFFF);
     ahb_expect(REG_ERROR, 32'h0);
     ahb_set(REG_CTRL, 32'hFFFF_FFFE);
-    ahb_expect(REG_CTRL, 32'h0);
+    ahb_expect(REG_CTRL, CTRL_BITS & 32'hFFFF_FFFE);
     ahb_set(REG_CTRL, 32'hFFFF_FFFF);
-    ahb_expect(REG_CTRL, 32'h1);
+    ahb_expect(REG_CTRL, CTRL_BITS);
     ahb_set(REG_CTRL, 32'h0);
     for (int i = 0; i < 8; i++) begin
       logic [11:0] addr;
@@ -3257,6 +3278,271 @@ module viu_tb;
     $display("core_reset: 16 resets with both valids held high, %0d quads taken in all", quads_accepted);
   endtask
 
+`ifdef VIU_MERGE_DISABLE
+  // The arbiter sees a CTRL write two or three cycles after the synchronizer's first
+  // stage does, in a cycle the bench cannot name. MERGE_COUNT is therefore compared only
+  // between reads that start this many cycles after the write that disabled the merge
+  // and end before the write that enables it again.
+  localparam int MERGE_SETTLE = 10;
+
+  task automatic read_register(input logic [11:0] addr, output logic [31:0] value);
+    logic error;
+    ahb_read(addr, value, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("AHB read of %h ended with ERROR (or never ended)", addr));
+    end
+  endtask
+
+  // perf_enable stays set, and the read in the next cycle must return the new value
+  task automatic write_ctrl(input bit disable_merge);
+    logic [31:0] value;
+    value = {30'h0, disable_merge, 1'b1};
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b1, REG_CTRL, value));
+    ahb_ops.push_back(ahb_op(1'b0, REG_CTRL, '0));
+    ahb_go();
+    if (ahb_resp.size() != 2 || ahb_resp[0] !== 1'b0 || ahb_resp[1] !== 1'b0) begin
+      fail("CTRL write and read-back did not both end OKAY");
+    end else if (ahb_rdata[1] !== value) begin
+      fail($sformatf("CTRL read in the cycle after a write of %h gave %h", value, ahb_rdata[1]));
+    end
+    merge_disabled = disable_merge;
+  endtask
+
+  // The other value for one hclk cycle, which the synchronizer passes for two or three
+  // clk cycles.
+  task automatic pulse_ctrl();
+    logic [31:0] value;
+    value = {30'h0, merge_disabled, 1'b1};
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b1, REG_CTRL, {30'h0, !merge_disabled, 1'b1}));
+    ahb_ops.push_back(ahb_op(1'b1, REG_CTRL, value));
+    ahb_ops.push_back(ahb_op(1'b0, REG_CTRL, '0));
+    ahb_go();
+    if (ahb_resp.size() != 3 || ahb_rdata[2] !== value) begin
+      fail($sformatf("CTRL after a pulse of merge_disable reads %h, expected %h",
+                     ahb_rdata.size() == 3 ? ahb_rdata[2] : 32'hXXXX_XXXX, value));
+    end
+  endtask
+
+  task automatic expect_merges_held(input string phase);
+    logic [31:0] merges;
+    read_register(REG_MERGE_COUNT, merges);
+    if (merges !== merge_held) begin
+      fail($sformatf("merge_disable, %s: MERGE_COUNT went from %0d to %0d with merge_disable set", phase, merge_held,
+                     merges));
+    end
+  endtask
+
+  // one change of merge_disable, or a pulse, with the check of the period that it ends
+  task automatic toggle_merge_disable(input string phase);
+    if (pick(4) == 0) begin
+      pulse_ctrl();
+      merge_pulses++;
+      if (merge_disabled) begin
+        wait_cycles(MERGE_SETTLE);
+        read_register(REG_MERGE_COUNT, merge_held);
+      end
+    end else if (merge_disabled) begin
+      expect_merges_held(phase);
+      write_ctrl(1'b0);
+      merge_switches++;
+    end else begin
+      write_ctrl(1'b1);
+      merge_switches++;
+      wait_cycles(MERGE_SETTLE);
+      read_register(REG_MERGE_COUNT, merge_held);
+    end
+  endtask
+
+  // random traffic while merge_disable is written at random times
+  task automatic switch_during_random(input int prims);
+    traffic_random();
+    traffic_prims_left = prims;
+    while (traffic_prims_left > 0) begin
+      wait_cycles(1 + pick(300));
+      toggle_merge_disable("random traffic");
+    end
+    if (merge_disabled) begin
+      expect_merges_held("random traffic");
+    end
+    drain(20000);
+  endtask
+
+  // Batches whose requests meet on one word, with merge_disable written every few cycles
+  // while the clusters drain, so that changes land next to merged reads.
+  task automatic switch_during_batches(input int batches);
+    int prims [4];
+    int id;
+    bit busy;
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 0;
+    end
+    for (int n = 0; n < batches; n++) begin
+      wait_free_id(4'hF, 2000, id);
+      queue_packet(id, random_prim(4, 0), 1'b0);
+      wait_written(id, 200);
+      for (int k = 0; k < 4; k++) begin
+        prims[k] = id;
+      end
+      symmetric_batch(prims, 20);
+      busy = 1'b1;
+      fork
+        begin
+          drain(4000);
+          busy = 1'b0;
+        end
+        begin
+          while (busy) begin
+            wait_cycles(pick(12));
+            toggle_merge_disable("batch");
+          end
+        end
+      join
+    end
+    if (merge_disabled) begin
+      expect_merges_held("batch");
+    end
+  endtask
+
+  // Quads of one primitive with one attribute, so every request is for one bank word and
+  // nothing but a meeting can refuse one. The ports are held until every lane has stopped,
+  // then let go in two groups a few cycles apart, so that all four clusters and then
+  // changing sets of them request in the same cycles. Each meeting is a merge, or without
+  // the merge a refusal of all but the round-robin winner.
+  task automatic one_word_batch(input bit disable_merge, output int merges, output int refusals);
+    int id;
+    int done_before;
+    int release_cycle [4];
+    logic [31:0] merges_before;
+    logic [31:0] refusals_before;
+    logic [31:0] merges_after;
+    logic [31:0] refusals_after;
+    for (int port = 0; port < 4; port++) begin
+      rf_policy[port] = 0;
+    end
+    write_ctrl(disable_merge);
+    wait_free_id(4'hF, 2000, id);
+    queue_packet(id, random_prim(1, 0), 1'b0);
+    wait_written(id, 200);
+    wait_cycles(MERGE_SETTLE);
+    read_register(REG_MERGE_COUNT, merges_before);
+    read_register(REG_REFUSE_COUNT, refusals_before);
+    for (int round = 0; round < 6; round++) begin
+      done_before = quads_done;
+      rf_hold = 4'b1111;
+      for (int n = 0; n < 160; n++) begin
+        quad_t q;
+        q = random_quad(id, 1'(round == 5 && n == 159), 1'b1);
+        q.count = 2'd0;
+        q.location = 2'(pick(3));
+        q.after_packet = 1'b1;
+        queue_quad(q);
+      end
+      wait_quads_sent(4000);
+      wait_cycles(300);
+      for (int port = 0; port < 4; port++) begin
+        release_cycle[port] = round == 0 ? 0 : 3 * pick(2);
+      end
+      for (int offset = 0; offset < 4; offset++) begin
+        for (int port = 0; port < 4; port++) begin
+          if (release_cycle[port] == offset) begin
+            rf_hold[port] = 1'b0;
+          end
+        end
+        tick();
+      end
+      wait_quads_done(done_before + 160, 4000);
+    end
+    drain(4000);
+    read_register(REG_MERGE_COUNT, merges_after);
+    read_register(REG_REFUSE_COUNT, refusals_after);
+    merges = int'(merges_after - merges_before);
+    refusals = int'(refusals_after - refusals_before);
+    $display("merge_disable: one bank word with merge_disable %0d, %0d merges and %0d refusals", disable_merge, merges,
+             refusals);
+  endtask
+
+  task automatic run_merge_disable();
+    logic [31:0] merges;
+    int batch_merges [2];
+    int batch_refusals [2];
+    traffic_on = 1'b1;
+
+    // sustained workload without the merge, counted from its first quad
+    write_ctrl(1'b1);
+    wait_cycles(MERGE_SETTLE);
+    run_workload();
+    drain(20000);
+    ahb_expect(REG_MERGE_COUNT, 32'h0);
+    ahb_expect(REG_QUAD_COUNT, 32'(quads_accepted));
+    ahb_expect(REG_BEAT_COUNT, 32'(beats_total));
+
+    // random traffic without the merge
+    traffic_random();
+    traffic_prims_left = 150;
+    while (traffic_prims_left > 0) begin
+      tick();
+    end
+    drain(20000);
+    ahb_expect(REG_MERGE_COUNT, 32'h0);
+
+    // merge_disable written during traffic
+    switch_during_random(150);
+    read_register(REG_MERGE_COUNT, merges);
+    $display("merge_disable: %0d switches and %0d pulses during random traffic, MERGE_COUNT %0d", merge_switches,
+             merge_pulses, merges);
+    switch_during_batches(8);
+    read_register(REG_MERGE_COUNT, merges);
+    $display("merge_disable: %0d switches and %0d pulses in all after batches, MERGE_COUNT %0d", merge_switches,
+             merge_pulses, merges);
+    if (merge_switches < 40 || merge_pulses < 10) begin
+      fail($sformatf("merge_disable: only %0d switches and %0d pulses", merge_switches, merge_pulses));
+    end
+
+    // requests on one word
+    one_word_batch(1'b1, batch_merges[1], batch_refusals[1]);
+    one_word_batch(1'b0, batch_merges[0], batch_refusals[0]);
+    if (batch_merges[1] != 0 || batch_refusals[1] == 0) begin
+      fail($sformatf("merge_disable: one word with merge_disable set gave %0d merges and %0d refusals, expected none and some",
+                     batch_merges[1], batch_refusals[1]));
+    end
+    if (batch_merges[0] == 0 || batch_refusals[0] != 0) begin
+      fail($sformatf("merge_disable: one word with merge_disable clear gave %0d merges and %0d refusals, expected some and none",
+                     batch_merges[0], batch_refusals[0]));
+    end
+
+    // a core reset keeps the bit, and the counters restart from zero
+    write_ctrl(1'b1);
+    traffic_random();
+    traffic_prims_left = 1000000;
+    wait_cycles(1500);
+    core_reset(20, 1'b0);
+    wait_core_ready(60);
+    ahb_expect(REG_CTRL, 32'h3);
+    wait_cycles(1500);
+    drain(20000);
+    ahb_expect(REG_MERGE_COUNT, 32'h0);
+
+    // hresetn clears it with perf_enable
+    @(posedge hclk);
+    #0.25;
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b0, REG_CTRL, '0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_ID, '0));
+    ahb_release_reset = 1'b1;
+    ahb_go();
+    merge_disabled = 1'b0;
+    if (ahb_resp.size() != 2 || ahb_rdata[0] !== 32'h0 || ahb_rdata[1] !== ID_VALUE) begin
+      fail($sformatf("after hresetn CTRL reads %h and ID %h", ahb_rdata.size() > 0 ? ahb_rdata[0] : 32'hXXXX_XXXX,
+                     ahb_rdata.size() > 1 ? ahb_rdata[1] : 32'hXXXX_XXXX));
+    end
+    wait_core_ready(20);
+  endtask
+`endif
+
   // program
   initial begin
     for (int port = 0; port < 4; port++) begin
@@ -3343,6 +3629,12 @@ module viu_tb;
         watchdog_cycles = 20000;
         run_modes();
       end
+`ifdef VIU_MERGE_DISABLE
+      "merge_disable": begin
+        watchdog_cycles = 100000;
+        run_merge_disable();
+      end
+`endif
       default: begin
         fail($sformatf("unknown run %s", test_name));
       end

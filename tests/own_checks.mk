@@ -4,21 +4,27 @@ OWN_BUILD ?= build/own_checks
 OWN_SIM_SECONDS ?= 1800
 OWN_TIMING_SECONDS ?= 1800
 
-.PHONY: own-checks own-checks-eco own-checks-test clock-gate-check clock-gate-check-test scan-check-test xprop-check-test timing-check-test target-check-test
+.PHONY: own-checks own-checks-eco own-checks-metal own-checks-test clock-gate-check clock-gate-check-test scan-check-test xprop-check-test timing-check-test target-check-test
 
 own-checks: viu_cluster-scan-check viu_top-scan-check rtl-xprop-check viu_top-xprop-check \
 	viu_top-timing-check viu_top-target-check viu_cluster-floorplan-check viu_top-floorplan-check \
 	clock-gate-check
 
-# the revision with starvation priority, on its own netlist and parasitics
+# the revision with starvation priority, on its own netlist and parasitics, and its RTL
+# against the base's at the ports of viu_top
 own-checks-eco: viu_top_eco-scan-check eco_rtl-xprop-check viu_top_eco-xprop-check \
-	viu_top_eco-timing-check viu_top_eco-target-check
+	viu_top_eco-timing-check viu_top_eco-target-check revision-compare-test
 
-own-checks-test: scan-check-test xprop-check-test timing-check-test target-check-test clock-gate-check-test \
+# the metal revision with merge disable, likewise
+own-checks-metal: viu_top_metal-scan-check metal_rtl-xprop-check viu_top_metal-xprop-check \
+	viu_top_metal-timing-check viu_top_metal-target-check
+
+own-checks-test: scan-check-test xprop-check-test timing-check-test target-check-test clock-gate-check-test revision-compare-fail-test \
 	hub-check-test
 
 # top module of each level that the checks name, where it differs from the level
 OWN_TOP_viu_top_eco := viu_top
+OWN_TOP_viu_top_metal := viu_top
 own_top = $(or $(OWN_TOP_$(1)),$(1))
 
 # Items of one or more logs and their total. A log without its summary line,
@@ -46,6 +52,7 @@ endef
 FINAL_NETLISTS_viu_cluster := build/viu_cluster/6_final.v
 FINAL_NETLISTS_viu_top := build/viu_top/6_final.v build/viu_cluster/6_final.v
 FINAL_NETLISTS_viu_top_eco := build/viu_top_eco/6_final.v build/viu_cluster/6_final.v
+FINAL_NETLISTS_viu_top_metal := build/viu_top_metal/6_final.v build/viu_cluster/6_final.v
 
 # The kit's cell models are RVT alone, and every threshold shares their function,
 # so netlists are simulated as copies with every cell renamed to RVT.
@@ -58,6 +65,7 @@ endef
 # scan shift through every chain of a level's final netlist
 SCAN_DEFINES_viu_top := SCAN_TOP
 SCAN_DEFINES_viu_top_eco := SCAN_TOP
+SCAN_DEFINES_viu_top_metal := SCAN_TOP
 
 %-scan-check: $$(FINAL_NETLISTS_$$*) scripts/scan_chains.tcl scripts/read_netlist.tcl tests/scan_shift_tb.sv
 	rm -rf $(OWN_BUILD)/scan/$*
@@ -94,14 +102,18 @@ XPROP_NETLISTS_viu_cluster := $(FINAL_NETLISTS_viu_cluster)
 XPROP_NETLISTS_viu_top := $(FINAL_NETLISTS_viu_top)
 XPROP_NETLISTS_eco_rtl :=
 XPROP_NETLISTS_viu_top_eco := $(FINAL_NETLISTS_viu_top_eco)
+XPROP_NETLISTS_metal_rtl :=
+XPROP_NETLISTS_viu_top_metal := $(FINAL_NETLISTS_viu_top_metal)
 XPROP_FILES_rtl = $(XPROP_RTL)
 XPROP_FILES_viu_cluster = $(KIT_MODELS) $(filter-out rtl/viu_cluster.sv,$(RTL)) models/fakeram7_64x256.sv \
 	$(OWN_BUILD)/xprop/viu_cluster/netlist.v
 XPROP_FILES_viu_top = $(KIT_MODELS) models/fakeram7_64x256.sv $(OWN_BUILD)/xprop/viu_top/netlist.v
 XPROP_FILES_eco_rtl = $(ECO_RTL) models/ICGx1_ASAP7_75t_R.sv models/fakeram7_64x256.sv
 XPROP_FILES_viu_top_eco = $(KIT_MODELS) models/fakeram7_64x256.sv $(OWN_BUILD)/xprop/viu_top_eco/netlist.v
+XPROP_FILES_metal_rtl = $(METAL_RTL) models/ICGx1_ASAP7_75t_R.sv models/fakeram7_64x256.sv
+XPROP_FILES_viu_top_metal = $(KIT_MODELS) models/fakeram7_64x256.sv $(OWN_BUILD)/xprop/viu_top_metal/netlist.v
 
-%-xprop-check: $$(XPROP_NETLISTS_$$*) $$(XPROP_RTL) $$(if $$(filter eco_rtl,$$*),$$(ECO_RTL)) tests/xprop_tb.sv
+%-xprop-check: $$(XPROP_NETLISTS_$$*) $$(XPROP_RTL) $$(if $$(filter eco_rtl,$$*),$$(ECO_RTL)) $$(if $$(filter metal_rtl,$$*),$$(METAL_RTL)) tests/xprop_tb.sv
 	rm -rf $(OWN_BUILD)/xprop/$*
 	mkdir -p $(OWN_BUILD)/xprop/$*
 	$(if $(XPROP_NETLISTS_$*),$(call rvt_copy,$(XPROP_NETLISTS_$*),$(OWN_BUILD)/xprop/$*/netlist.v))
@@ -129,6 +141,7 @@ TIMING_FROM ?= signoff
 SIGNOFF_OUT_viu_cluster := build/signoff/viu_cluster
 SIGNOFF_OUT_viu_top := build/signoff/viu_top-base
 SIGNOFF_OUT_viu_top_eco := build/signoff/viu_top-eco
+SIGNOFF_OUT_viu_top_metal := build/signoff/viu_top-metal
 CORNER_TAG_slow := SS
 CORNER_TAG_fast := FF
 timing_netlist = $(if $(filter flow,$(TIMING_FROM)),build/$(1)/6_final.v,$(SIGNOFF_OUT_$(1))/layout/final.v)
@@ -136,6 +149,7 @@ timing_spef = $(if $(filter flow,$(TIMING_FROM)),build/$(1)/6_final.spef,$(SIGNO
 TIMING_NETLISTS_viu_cluster = $(call timing_netlist,viu_cluster)
 TIMING_NETLISTS_viu_top = $(call timing_netlist,viu_top) $(TIMING_NETLISTS_viu_cluster)
 TIMING_NETLISTS_viu_top_eco = $(call timing_netlist,viu_top_eco) $(TIMING_NETLISTS_viu_cluster)
+TIMING_NETLISTS_viu_top_metal = $(call timing_netlist,viu_top_metal) $(TIMING_NETLISTS_viu_cluster)
 timing_blocks = $(if $(filter viu_top%,$(1)),viu_cluster $(call timing_spef,viu_cluster,$(2)))
 
 # targets of the specification
@@ -143,6 +157,7 @@ SKEW_LIMIT_PS := 100
 LOOP_SKEW_LIMIT_PS := 30
 LOOP_SLACK_PS := 100
 LOOP_SLACK_PS_viu_top_eco := 0
+LOOP_SLACK_PS_viu_top_metal := 0
 
 define timing_session
 $(call time_session,scripts/flat_timing.tcl,$(OWN_BUILD)/timing/$(1)/$(2)_$(3).log,\
@@ -176,6 +191,7 @@ timing-check-test: $(TIMING_NETLISTS_viu_cluster)
 SLVT_LIMIT_PCT := 25
 TARGET_DIE_viu_top := build/viu_top/6_final.def
 TARGET_DIE_viu_top_eco := build/viu_top_eco/6_final.def
+TARGET_DIE_viu_top_metal := build/viu_top_metal/6_final.def
 
 %-target-check: $$(FINAL_NETLISTS_$$*) $$(TARGET_DIE_$$*) scripts/check_targets.tcl scripts/read_netlist.tcl
 	mkdir -p $(OWN_BUILD)/targets

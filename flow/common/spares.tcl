@@ -180,6 +180,7 @@ proc spare_insert {} {
       $net setDoNotTouch 1
     }
   }
+  global_connect
   puts [format "spares: %d groups (%d on the grid), %d cells, %.1f um2" [llength $groups] $grid_groups $cells $area]
 }
 

@@ -41,7 +41,7 @@ build/viu_top_eco/eco_netlist.v: $(STAMPS)/viu_top_eco.netlist.sum
 
 # the ECO stage on the routed base
 $(STAMPS)/viu_top_eco.6_final.sum: build/viu_top/6_final.odb build/viu_top_eco/eco_netlist.v flow/viu_top/eco.tcl \
-	$(TOP_SCRIPTS) flow/viu_top/eco_edit.tcl $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW) $(CLUSTER_LIB_FAST) FORCE
+	$(TOP_SCRIPTS) flow/viu_top/eco_edit.tcl flow/viu_top/pin_knots.tcl $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW) $(CLUSTER_LIB_FAST) FORCE
 	$(write_stamp)
 
 # The cluster's databases must come out of the stage as they went in.

@@ -26,7 +26,7 @@ build/synth/viu_top_metal/netlist.v: $(STAMPS)/viu_top_metal.synth.sum
 # found on the base's netlist by their function, and the stage connects spare cells
 # and existing cells anew without adding, moving or resizing any.
 $(STAMPS)/viu_top_metal.6_final.sum: build/viu_top/6_final.odb build/viu_top/6_final.v flow/viu_top/metal.tcl \
-	flow/viu_top/metal_points.py $(TOP_SCRIPTS) flow/viu_top/eco_edit.tcl $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW) $(CLUSTER_LIB_FAST) FORCE
+	flow/viu_top/metal_points.py $(TOP_SCRIPTS) flow/viu_top/eco_edit.tcl flow/viu_top/pin_knots.tcl $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW) $(CLUSTER_LIB_FAST) FORCE
 	$(write_stamp)
 
 build/viu_top_metal/6_final.odb: $(STAMPS)/viu_top_metal.6_final.sum | $$(CLUSTER_VIEWS)

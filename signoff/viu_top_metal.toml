@@ -26,3 +26,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# CTRL bit 1 is a spare flop on hclk, whose name the metal change takes from the nearest
+# free group, and its two synchronizer stages are spare flops on clk at the hub.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare*_flop_*"]
+reason = "merge_disable is a level written by software, held until seen in the core domain through a two-flop synchronizer of spare flops"

@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
 # scan flops and chains, so that only the arbiter's new logic differs. Cells that
 # still serve keep their places and wires (TAKE_NETLIST).
 remove_fillers
+derate_corner_routing
 global_route -start_incremental
 source $::env(TAKE_NETLIST)
 read_constraints
@@ -210,6 +211,10 @@ report_loop eco_repair
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+set knot_report $results/reports/eco_drc.rpt
+if {[file size $knot_report] > 0} {
+  source $flow_dir/viu_top/pin_knots.tcl
+}
 
 # the routed repair, bounded as above (ECO_ROUTED_REPAIR)
 source $::env(ECO_ROUTED_REPAIR)

@@ -113,14 +113,15 @@ foreach inst $clusters {
 
 # Hub region under the inner corner of the L, centred on the row so that the loop
 # wires to the two far clusters are alike, and sized for its cells at the starting
-# density. It holds the crossbar and arbiter registers by name, and the loop logic,
-# which synthesis leaves unnamed, as the cells on paths from the requests to the
-# grants and to the bank port registers.
+# density. It holds the crossbar and arbiter registers by name, the store's registers
+# of the waiting setup write, whose block and wait count the arbiter reads each cycle,
+# and the loop logic, which synthesis leaves unnamed, as the cells on paths from the
+# requests to the grants and to the bank port registers.
 set stack_y [expr {$height - $margin - $stack_height}]
 set hub_names {}
 foreach inst [$block getInsts] {
-  foreach module $hub_modules {
-    if {[string match $module.* [$inst getName]]} {
+  foreach pattern [concat [lmap module $hub_modules {string cat $module .*}] $hub_registers] {
+    if {[string match $pattern [$inst getName]]} {
       dict set hub_names [$inst getName] 1
     }
   }
@@ -159,6 +160,18 @@ foreach inst $hub_insts {
   $region addInst $inst
 }
 puts [format "hub: %d cells, %.0f um2 in %.2f x %.2f um" [llength $hub_insts] $hub_area $hub_width [expr {$hub_top - $hub_bottom}]]
+
+# The corner stays a wiring channel: cells may fill only a fifth of the rows beside
+# the inner corner and of the strip between the hub and the core's edge under the notch.
+# The blockage is soft, so that the taps beneath it stay legal.
+set corner_half [expr {$corner_route_window / 2}]
+foreach {x0 y0 x1 y1} [list [expr {$inner_x - 2 * $corner_half}] [expr {$inner_y - $corner_half}] $inner_x [expr {$inner_y + $corner_half}] \
+    $inner_x $hub_top [expr {$hub_x + $hub_width}] $inner_y] {
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setMaxDensity $corner_density
+  $blockage setSoft
+}
 
 # SRAMs in stacks of three west of the hub, bank SRAMs with their pin edge east
 # towards it, and the header SRAM on top of the last stack facing west to the

@@ -225,6 +225,10 @@ detailed_route -output_drc $results/reports/metal_drc.rpt -bottom_routing_layer 
 if {[file size $results/reports/metal_drc.rpt] > 0} {
   detailed_route -output_drc $results/reports/metal_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
 }
+set knot_report $results/reports/metal_drc.rpt
+if {[file size $knot_report] > 0} {
+  source $flow_dir/viu_top/pin_knots.tcl
+}
 
 # the base's cells, untouched
 set differ 0

@@ -5,6 +5,7 @@ source $flow_dir/common/report.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global route, then repair on its wires
+derate_corner_routing
 global_route -congestion_report_file $results/reports/congestion.rpt
 estimate_parasitics -global_routing
 release_loop_margin
@@ -32,6 +33,12 @@ detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer 
 # the router can leave a few knots at the edges of the hub; a second call goes on from its wires
 if {[file size $results/reports/route_drc.rpt] > 0} {
   detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+}
+
+# cluster pins that the router still leaves knotted
+set knot_report $results/reports/route_drc.rpt
+if {[file size $knot_report] > 0} {
+  source $flow_dir/viu_top/pin_knots.tcl
 }
 
 estimate_parasitics -global_routing

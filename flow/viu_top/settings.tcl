@@ -11,6 +11,7 @@ set sram_halo 2.0
 set sram_gap 0.54
 set sram_pin_channel 10.0
 set hub_modules {u_arbiter u_xbar}
+set hub_registers {u_store.bank_block_q* u_store.write_wait_q*}
 set hub_clearance 4.0
 set hub_corner_clearance 5.4
 set hub_start_density 0.40
@@ -54,6 +55,12 @@ set max_wire_length 100
 # timing
 set loop_margin 80
 set loop_hold_reserve 200
+
+# the inner corner: a partial placement blockage and derated global-route capacity
+set corner_density 20
+set corner_route_window 12.0
+set corner_route_layers {M2 M3 M4 M5 M6 M7}
+set corner_route_adjustment 0.3
 
 # routing, with the setup that extraction took from short paths on the global route
 set signal_layers M2-M7

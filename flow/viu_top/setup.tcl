@@ -93,3 +93,33 @@ proc report_loop {stage} {
   report_checks -path_delay max -through [requests $launch] -to [get_pins u_cluster$capture/req_grant] \
     -fields {slew capacitance fanout} -digits 1 > $::results/reports/${stage}_loop.rpt
 }
+
+# the inner corner of the L, the die point that lies on neither side of the bounding box
+proc inner_corner {} {
+  set points [[$::block getDieAreaPolygon] getPoints]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  foreach point $points {
+    lassign $point x y
+    if {$x != [tcl::mathfunc::min {*}$xs] && $x != [tcl::mathfunc::max {*}$xs] &&
+        $y != [tcl::mathfunc::min {*}$ys] && $y != [tcl::mathfunc::max {*}$ys]} {
+      return $point
+    }
+  }
+  error "the die has no inner corner"
+}
+
+# The crossbar's read data for clusters 2 and 3 turns round the inner corner, where
+# the margin has no rows and the notch takes tracks that the global router counts.
+# Its capacity there is derated so that it plans those wires away from the corner.
+proc derate_corner_routing {} {
+  lassign [inner_corner] x y
+  set window [expr {round($::corner_route_window * $::dbu)}]
+  foreach layer $::corner_route_layers {
+    set_global_routing_region_adjustment [list [microns [expr {$x - $window / 2}]] [microns [expr {$y - $window}]] \
+      [microns $x] [microns [expr {$y + $window}]]] -layer $layer -adjustment $::corner_route_adjustment
+    set_global_routing_region_adjustment [list [microns $x] [microns [expr {$y - $window / 2}]] \
+      [microns [expr {$x + $window}]] [microns $y]] -layer $layer -adjustment $::corner_route_adjustment
+  }
+}
+

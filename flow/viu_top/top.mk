@@ -10,6 +10,7 @@ export CLUSTER_LEF CLUSTER_LIB_SLOW CLUSTER_LIB_FAST
 $(STAMPS)/viu_top.1_floorplan.sum: $(CLUSTER_LEF) $(CLUSTER_LIB_SLOW)
 $(STAMPS)/viu_top.4_cts.sum $(STAMPS)/viu_top.5_route.sum $(STAMPS)/viu_top.6_final.sum: $(CLUSTER_LIB_FAST)
 $(STAMPS)/viu_top.4_cts.sum: flow/viu_top/chains.tcl
+$(STAMPS)/viu_top.5_route.sum: flow/viu_top/pin_knots.tcl
 
 # floorplan and scan targets of a placed level, with the cluster's abstract at the top
 %-floorplan-check: build/%/3_place.def scripts/check_floorplan.tcl

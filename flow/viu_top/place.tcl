@@ -68,6 +68,14 @@ release_loop_margin
 report_stage 3_place
 report_loop 3_place
 
+# The corner's partial blockages serve the global placement alone, and a DEF cannot
+# carry a blockage that is both soft and partial, so they end with this stage.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 write_db $results/3_place.odb
 write_def $results/3_place.def
 write_verilog $results/3_place.v

@@ -1,8 +1,9 @@
 # Hand-off views. Each revision of the top is read from its own folder of routed
 # databases.
-HANDOFF_REVISIONS ?= base eco
+HANDOFF_REVISIONS ?= base eco metal
 HANDOFF_FOLDER_base ?= build/viu_top
 HANDOFF_FOLDER_eco ?= build/viu_top_eco
+HANDOFF_FOLDER_metal ?= build/viu_top_metal
 HANDOFF_CLUSTER ?= build/viu_cluster
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := slow typical fast

@@ -17,6 +17,9 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "build/viu_top/6_final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+# The new wires are routed on the signal layers, M2 to M7 with M1 at the pins, and the
+# router also moves some wires of neighbouring nets there; the supply layers above stay.
+layers = ["V7", "M8", "V8", "M9"]
 reason = "merge disable is made in metal alone, on spare cells placed, clocked and stitched with the base"
 
 [[goal]]

@@ -88,19 +88,26 @@ estimates, and the top's IR drop is taken with ideal supplies at its M9 straps.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels and its lock, design and bench
-checks on the revision with starvation priority, the model and unit tests with the patched
-arbiter's bench and the comparison of the two arbitration rules, the cluster's flow through
-global placement with the equivalence check, the early constraint checks of both levels, the
-floorplan and pin-order checks and the clock-gate check, and ends with a pass/fail count.
+checks on the revision with starvation priority and on the metal revision, the model and
+unit tests with the patched arbiters' benches and the comparison of the two arbitration
+rules, the cluster's flow through global placement with the equivalence check, the early
+constraint checks of both levels, the floorplan, pin and pin-order checks and the clock-gate
+check, and ends with a pass/fail count.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs `signoff` on each
 level and then the project's own checks (`make signoff-base`), then builds the revision with
-starvation priority by its ECO stage and judges it the same way (`make signoff-eco`).
-`SIGNOFF_FLAGS=--release` applies the release bars to every sign-off run. `make LEVEL-STAGE`
+starvation priority by its ECO stage (`make signoff-eco`) and the metal revision by its
+metal-only stage (`make signoff-metal`) and judges each the same way.
+`SIGNOFF_FLAGS=--release` applies the release bars to every sign-off run, and
+`SIGNOFF_FLAGS=--record` writes each run's figures to runs/signoff.csv. `make LEVEL-STAGE`
 runs one stage of the flow (flow/README.rst), and a stage is redone only when the content of
-its inputs changes. `make handoff` writes the hand-off views of both revisions and of the
-cluster under build/handoff/ and checks each revision's pin order against
+its inputs changes. `make handoff` writes the hand-off views of the three revisions and of
+the cluster under build/handoff/ and checks each revision's pin order against
 doc/pin_order.rst.
+
+An earlier release is rebuilt from its own commit in a clone of its own, for instance release
+1.0 with `git checkout 0f19c5d` and `make signoff THREADS=8` (runs/release_1_0.rst). Its pins
+come from the pin placer, and its layout has no spare cells.
 
 The project needs the `signoff` command (sign-off of every level, configured in signoff/),
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, KLayout, Yosys and
@@ -121,6 +128,6 @@ tools/README.rst, which also says which tool runs each step.
 | signoff/ | sign-off configurations, locked limits and open items |
 | designs/ | design descriptions for the sign-off command |
 | doc/ | specification, interface, design review, integration notes and pin order |
-| eco/ | the revision with starvation priority: its RTL and test patch and make rules |
+| eco/ | the revision with starvation priority and the metal revision: their RTL patches and make rules |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |

@@ -1029,3 +1029,30 @@ and existing cells only (section Spare cells). No cell is added, removed, moved 
 The new register and the two synchronizer flops are spare flops. These are already on
 existing clock leaves and in existing scan chains, because every spare flop is placed, clocked
 and stitched with the base. The change keeps the request-grant loop within one cycle.
+
+The layout takes the change on the base's routed database (flow/viu_top/metal.tcl). Synthesis
+names no combinational net, so the nets that the change connects to are found on the base's
+final netlist by their function (flow/viu_top/metal_points.py): a net carries a signal when
+its support lies within the signal's and it equals the signal, or its complement, over every
+assignment of that support. The change then takes, from the nearest spare groups:
+
+=================================== ======================================================
+New logic                           Spare cells
+=================================== ======================================================
+CTRL bit 1                          one flop on ``hclk`` beside the AHB-Lite registers, its
+                                    write enable, data, hold and reset in two AND-type
+                                    gates, a NOR2 and an OA21, and an OR2 for its value
+                                    in the data phase
+read data bits 0 and 1              an AND-type gate for the fabric read, a NOR2 and a
+                                    NAND2 for the ID's offset, an AND-type gate on bit 0
+                                    and an OA21 and an AO21 on bit 1
+synchronizer                        two flops on ``clk`` at the hub, each behind an
+                                    inverter, since a spare flop gives QN alone
+merge gate                          an AND-type gate for each pair of clusters, on one bit
+                                    of their address compare, with the synchronizer's QN
+=================================== ======================================================
+
+An AND-type gate is an AND2, or an AO21, OA21 or AO22 whose other inputs stay on the
+group's tie cell. A spare flop keeps its clock leaf, its scan enable and its place in its
+chain, so the new flops are in the chains of their groups as the base stitched them. The
+changed nets alone lose their wires and are routed again.

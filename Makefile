@@ -226,7 +226,7 @@ signoff-eco: viu_top_eco-final
 	$(MAKE) --no-print-directory -k own-checks-eco arb-eco-test || status=1; \
 	exit $$status
 
-signoff-metal: viu_top_metal-final
+signoff-metal: viu_top_metal-final metal-sources build/synth/viu_top_metal/netlist.v
 	status=0; \
 	signoff run signoff/viu_top_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-metal || status=1; \

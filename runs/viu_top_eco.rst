@@ -160,3 +160,37 @@ The release run (runs/release_1_0.rst) built this revision again from a clean cl
 for byte the same DEF, and its whole sign-off with the release bars gave
 ``SIGNOFF PASS viu_top-eco: 31 passed``. Each sign-off drew its mutants once, with the
 default seed; no second draw was run.
+
+Release 1.1's base
+------------------
+
+Release 1.1's base adds spare cells at both levels, takes its pins from a file, keeps the
+inner corner a wiring channel and puts the store's write-slot registers in the hub
+(runs/release_1_1.rst). The ECO stage is the same, except that it leaves the spares alone:
+its netlist keeps them as the base has them, new inverters never fold into a spare and new
+tie cells never share a spare group's. Three attempts on the new base and the release run
+missed the goal of 150 added cells.
+
+========================================= ======== ======= ===== ========== ========== ==========
+Attempt                                   Brought  Added   Moved Loop at    Loop at    Setup at
+                                          in                     global rt. the end    the end
+========================================= ======== ======= ===== ========== ========== ==========
+b11: spares and committed pins            151      191     36    -237.9 ps  +33.8 ps   +5.6 ps
+b13: with the corner channel and the      137      180     35    -266.6 ps  +27.2 ps   -16.5 ps
+store's write-slot registers in the hub
+b13, repair by sizing only, no rebuilt    137      201     36    -266.6 ps  +10.1 ps   -16.6 ps
+cones (4 threads)
+release 1.1 run (4 threads)               137      221     31    -240.8 ps  +42.6 ps   -3.8 ps
+========================================= ======== ======= ===== ========== ========== ==========
+
+Slacks are the flow's, at the slow corner, and the setup misses at the end are the base's
+own, on ports into cluster 3. About 105 of the added cells come from the revision's netlist
+in every attempt, as on release 1.0's base (135 brought in there), so the netlist change
+itself is no larger. What differs is the loop right after it: 240 to 270 ps short at global
+route, against 68.8 ps on release 1.0's base, and its repair then adds 60 to 115 cells
+(rebuilt cones named remap, rebuffers and hold buffers). In the longest path the new and
+rebuilt cells of the arbiter sit in the same order as on release 1.0's base, but with slower
+transitions. Giving the repair sizing alone closed the loop with less margin and added more
+cells, since the remaining misses were then mended across more stages. The cause of the
+shorter loop was not found, and the miss stands in signoff/pending with the release run's
+figure.

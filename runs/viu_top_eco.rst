@@ -180,7 +180,7 @@ b13: with the corner channel and the      137      180     35    -266.6 ps  +27.
 store's write-slot registers in the hub
 b13, repair by sizing only, no rebuilt    137      201     36    -266.6 ps  +10.1 ps   -16.6 ps
 cones (4 threads)
-release 1.1 run (4 threads)               137      221     31    -240.8 ps  +42.6 ps   -3.8 ps
+release 1.1 run (4 threads)               137      221     31    -258.1 ps  +42.6 ps   -3.8 ps
 ========================================= ======== ======= ===== ========== ========== ==========
 
 Slacks are the flow's, at the slow corner, and the setup misses at the end are the base's

@@ -62,8 +62,9 @@ proc take_and {point} {
   error "spare [$inst getName] cannot serve as AND"
 }
 
-# nets that gained or lost a pin
+# nets that gained or lost a pin, and the input pins that were connected anew
 set changed [dict create]
+set new_loads {}
 proc attach {inst pin net} {
   set term [$inst findITerm $pin]
   set old [$term getNet]
@@ -76,6 +77,9 @@ proc attach {inst pin net} {
   }
   $term connect $net
   dict set ::changed [$net getName] 1
+  if {[$term isInputSignal]} {
+    lappend ::new_loads $term
+  }
 }
 
 # the output net of a spare, new if the output is open
@@ -202,6 +206,28 @@ foreach pair {01 02 03 12 13 23} {
     attach [$term getInst] [[$term getMTerm] getName] $gated
   }
   puts "clusters $pair: bit compare [$compare getName] gated, [llength $loads] loads"
+}
+
+# A new connection that reaches far from its driver, as to a spare flop of another
+# group, goes through the spare buffer nearest the driver, one buffer a far load, where
+# that buffer stands near the driver.
+set reach [expr {round($metal_buffer_reach * $dbu)}]
+foreach term $new_loads {
+  set net [$term getNet]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [is_spare [$term getInst]] == 0 && [is_spare $driver] == 0} continue
+  lassign [$driver getLocation] x y
+  lassign [[$term getInst] getLocation] load_x load_y
+  if {abs($load_x - $x) + abs($load_y - $y) <= $reach} continue
+  set buffer [take_spare BUFx4* [list $x $y]]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {abs($buffer_x - $x) + abs($buffer_y - $y) > $reach} {
+    dict unset used [$buffer getName]
+    continue
+  }
+  attach $buffer A $net
+  attach [$term getInst] [[$term getMTerm] getName] [output_net $buffer]
+  puts "net [$net getName]: [[$term getInst] getName]/[[$term getMTerm] getName] through [$buffer getName]"
 }
 
 # netlist before routing, for an early equivalence check

@@ -211,7 +211,7 @@ foreach pair {01 02 03 12 13 23} {
 # A new connection that reaches far from its driver, as to a spare flop of another
 # group, goes through the spare buffer nearest the driver, one buffer a far load, where
 # that buffer stands near the driver.
-set reach [expr {round($metal_buffer_reach * $dbu)}]
+set reach [expr {round(60.0 * $dbu)}]
 foreach term $new_loads {
   set net [$term getNet]
   set driver [net_driver $net]

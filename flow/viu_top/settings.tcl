@@ -66,6 +66,3 @@ set corner_route_adjustment 0.3
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_setup_margin 15
-
-# a new net of a change in metal alone that reaches further goes through a spare buffer
-set metal_buffer_reach 60

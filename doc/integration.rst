@@ -53,9 +53,13 @@ north       fabric, AHB-Lite slave with ``hclk`` and ``hresetn``  88    M5
 east, notch none                                                  0
 =========== ===================================================== ===== =====
 
-The ECO revision changes cells inside the top only, so it keeps the base revision's pins,
-outline and supply shapes. ``make handoff`` writes the pin order of each revision from its
-own DEF and fails unless its pin rows equal those of doc/pin_order.rst.
+From release 1.1 on, the pins of both levels are an input of the floorplan
+(flow/viu_top/pins.tcl, flow/viu_cluster/pins.tcl), written from release 1.0's routed DEFs,
+so the order of doc/pin_order.rst stands as it is and no neighbor needs to take it again.
+The revision with starvation priority and the metal revision change cells and wires inside
+the top only, so they keep the base revision's pins, outline and supply shapes. ``make
+handoff`` writes the pin order of each revision from its own DEF and fails unless its pin
+rows equal those of doc/pin_order.rst.
 
 
 Power
@@ -197,8 +201,8 @@ takes 2,929 or 2,935 shift cycles, 29.3 or 29.4 us at 100 MHz. The chain lengths
 Revisions
 =========
 
-Two revisions of the top are delivered, with the same cluster. The base revision is built
-by ``make`` into ``build/viu_top``. The ECO revision adds starvation priority to the bank
+Three revisions of the top are delivered from release 1.1 on, with the same cluster. The
+base revision is built by ``make`` into ``build/viu_top``. The ECO revision adds starvation priority to the bank
 arbiter (doc/spec.rst, section Starvation priority). It is made by the ECO stage from the
 base revision's routed database, with the RTL and test changes of eco/ applied to a copy,
 into a folder of its own (``build/viu_top_eco``, ``make viu_top_eco-final``). Both carry the
@@ -211,8 +215,15 @@ priority). The ECO revision changes grants only where a future cluster requests 
 straight after a grant, so the choice between the revisions does not change the port
 timing that the neighbors see today.
 
+The metal revision adds CTRL bit 1, ``merge_disable``, and reads ID 0x56495502 (doc/spec.rst,
+section Merge disable). It is made in metal alone on the base revision's routed database by
+the metal stage (``build/viu_top_metal``, ``make viu_top_metal-final``): spare cells and
+existing cells are connected anew, and every cell, the clock tree, the pins and the supply
+layers V7 to M9 stay as the base has them. With ``merge_disable`` at 0 it behaves as the base
+revision at every port, apart from the values that ID and CTRL read.
+
 Each revision's views are written from its own folder into ``build/handoff/REVISION/``
-(``base`` or ``eco``). The SDC of a revision names register pins of its own netlist, so each
+(``base``, ``eco`` or ``metal``). The SDC of a revision names register pins of its own netlist, so each
 revision is integrated with its own views.
 
 

@@ -8,7 +8,9 @@ failing case and was fixed in the plan. No requirement was eased. Later work tha
 architecture gets the same review. A second review of the plan, rows 13 to 16, found its
 cases while the design was being closed, and each was run on the design as it then stood.
 The starvation-priority change was reviewed in the same way against the frozen RTL and the
-reference model, rows 17 to 20.
+reference model, rows 17 to 20. The spare cells and the metal revision with merge disable
+were reviewed on the specification alone, rows 21 to 27; the reviewers read no RTL, script or
+run record.
 
 The bench runs are those of the testbench tb/viu_tb.sv. The status column says
 whether the covering test or run has been run. A finding whose run is marked "not yet run" is
@@ -279,3 +281,74 @@ not yet shown to be covered.
      - Flat timing of the loop on the routed top, in both revisions.
      - run in the base revision, runs/viu_top_route3.rst: loop +178.6 ps flat; revision
        with starvation priority not yet run
+   * - 21
+     - A spare flop was said to take the clock port of the registers around it. Where those
+       registers load behind ``viu_clock_gate``, that is a gated net, and a register built on
+       such a flop would load only in cycles in which the other register does, so a write to
+       CTRL could be lost.
+     - serious
+     - The specification now says that a spare flop is joined to the clock port's own net,
+       ``clk`` or ``hclk``, before the tree is built, so that it is a sink of a leaf that no
+       clock gate drives. flow/common/spares.tcl connects it so.
+     - No check of the spare flops' clock drivers is written; the metal revision's bench
+       runs write CTRL bit 1 and read it back on the RTL only.
+     - not yet run on the layout
+   * - 22
+     - The net finder also returns nets of the complement, and the merge gate is an AND with
+       the synchronizer's QN. On an inequality net it would make a bit read equal, so two
+       clusters on different attributes of one primitive would be granted one read. A compare
+       bit that synthesis duplicated would leave a pair merging through the ungated copy.
+     - serious
+     - The metal stage gates only a compare net of the equal polarity, on a bit for which
+       the finder found exactly one net, and stops when a pair has none.
+     - Equivalence of the metal revision's routed netlist with its patched RTL, and
+       ``make arb-metal-test``; the bench's merge_disable run with one-word batches.
+     - equivalence passed on a trial base (runs/release_1_1.rst)
+   * - 23
+     - The metal change is planned on the base revision alone. If the revision with
+       starvation priority were taped out instead, the merge gate would add a level to a
+       loop with 33 to 54 ps of slack, and its ID would collide with the base's metal ID.
+     - serious
+     - The specification delivers the metal revision on the base revision only. A metal
+       change on the revision with starvation priority would be planned and timed on its
+       own database, with an ID of its own.
+     - Flat timing of the loop on the routed metal revision of the base.
+     - base only: loop +140.1 ps by the flow on the release 1.1 metal revision
+   * - 24
+     - The plan named no check of the metal revision: no bench run setting CTRL bit 1, no
+       model of ``merge_disable``, no equivalence with a netlist whose new registers are
+       spare flops, and a bench expecting the base's ID would fail on a correct revision.
+     - serious
+     - The revision has its own sign-off configuration with a [frozen] table and goals of
+       0 cells added and moved (signoff/viu_top_metal.toml). The model and bench take
+       ``VIU_MERGE_DISABLE`` and the revision's ID and CTRL values, and the bench's
+       ``test=merge_disable`` run switches the bit during traffic. The throughput with
+       merging off is named in section Throughput.
+     - ``make metal-bench``, ``make arb-metal-test`` and ``make arb-metal-fail-test``, and
+       the revision's sign-off (bench, equivalence, frozen, goals).
+     - passes on the RTL; sign-off of the release revision in runs/release_1_1.rst
+   * - 25
+     - Section Fabric reset alone said that no core state changes, but in the metal
+       revision ``hresetn`` clears CTRL bit 1 and merging resumes, and before the first
+       ``hresetn`` the bit and its synchronizer hold no defined value.
+     - minor
+     - Section Fabric reset alone now says both, and that the fabric must be reset before or
+       with the first core reset.
+     - ``make own-checks-metal`` (the four-state run of the revision's RTL and netlist).
+     - see runs/release_1_1.rst
+   * - 26
+     - The chain lengths and the pattern length were those of a layout without spare cells,
+       and the spares are stitched into the chains.
+     - minor
+     - The integration notes give release 1.1's chain lengths with the spare flops.
+     - The scan shift check on the release 1.1 netlists.
+     - passes: chains 8 to 10 of 2,943, 2,943 and 2,941 flops, chain 11 of 97
+   * - 27
+     - A group was said to hold 16 cells and also 15, and to serve a change of about a
+       dozen gates, but the fabric side of the merge-disable change alone needs eleven
+       gates, seven of them AND-type, which takes more than one group.
+     - minor
+     - The specification gives a group's contents by kind, a tie cell and 15 cells, and says
+       that a larger change takes the groups around it.
+     - The metal stage's list of the spare cells it takes (runs/release_1_1.rst).
+     - 25 spare cells from six groups in the release run

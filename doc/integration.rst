@@ -192,9 +192,12 @@ Chains  Clock    Flops
 ======= ======== ==============================================================
 
 Shift runs with ``scan_en`` high and both clocks at 100 MHz. ``scan_en`` is held low in
-``func``. The longest chain has 2,929 flops in the base revision and 2,935 in the ECO
-revision, whose eight new flops join chain 10 (release 1.0, scan shift check), so a pattern
-takes 2,929 or 2,935 shift cycles, 29.3 or 29.4 us at 100 MHz. The chain lengths are given in doc/spec.rst
+``func``. In release 1.1 the spare flops are in the chains too: the top's chains 8 to 10
+hold 2,943, 2,943 and 2,941 flops and chain 11 holds 97, the clusters' 2,324 and 2,325 (scan
+shift check of the release 1.1 base), so a pattern takes 2,943 shift cycles, 29.4 us at
+100 MHz. The metal revision keeps these chains, with three of their spare flops now
+functional. In release 1.0 the longest chain had 2,929 flops in the base revision and 2,935
+in the ECO revision, whose eight new flops join chain 10. The chain lengths are given in doc/spec.rst
 (section Scan and clock gating).
 
 

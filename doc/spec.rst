@@ -287,6 +287,12 @@ workload uses primitives of 2 to 16 quads with one vec4 attribute, and all modes
 locations. The testbench prints the figure as ``FIGURE lane_throughput``, and sign-off reads
 it as ``bench_lane_throughput``.
 
+In the metal revision the workload also runs with merging off and prints
+``FIGURE lane_throughput_merge_disabled``, a measured figure with no target. The bench of
+the metal revision gave 1.0000 with merging on and off (runs/release_1_1.rst): with one
+attribute each cluster needs one bank word for every eight lane cycles, so the banks are
+mostly idle and merging gains nothing in this workload.
+
 
 Clocks and crossings
 ====================
@@ -381,6 +387,11 @@ until its synchronizer sees the request low, and the acknowledge then needs two 
 cycles to come back, about 12 ns in all. The first core-domain access after ``hresetn``
 therefore waits six ``hclk`` cycles after the reset, and until the acknowledge is low,
 before it raises its request. It completes with its own data.
+
+In the metal revision ``hresetn`` also clears CTRL.merge_disable, so the arbiter merges
+again two or three ``clk`` cycles after the reset. Until the first ``hresetn`` the bit and
+its synchronizer hold no defined value, so the fabric must be reset before, or with, the
+first core reset.
 
 
 Scan and clock gating
@@ -598,7 +609,7 @@ Spare cells
 ===========
 
 Both levels carry spare cells, so that a change after the base-layer tapeout can be made in
-metal alone. The spares are grouped, and every group holds the same 16 cells around one tie
+metal alone. The spares are grouped, and every group holds the same 15 cells around one tie
 cell.
 
 =========== ================== ===== ==================================================
@@ -618,12 +629,14 @@ buf         ``BUFx4``          1     a longer new net
 flop        ``SDFHx1``         2     new state bits
 =========== ================== ===== ==================================================
 
-A group of 15 cells is enough for a change of one or two flops and about a dozen gates next
-to the logic that it changes, and a larger change takes the groups around it. Every gate
+A group holds two flops, four cells that can serve as a two-input AND (AND2, and AO21, OA21
+and AO22 with their other inputs left on the tie cell), an OR2, two NAND2, two NOR2, an XOR2,
+two inverters and a buffer. That serves a change of one or two flops and a few gates next to
+the logic that it changes, and a larger change takes the groups around it. Every gate
 input, the flops' D and the buffer's input are tied to the group's tie cell. The outputs are
-left open. The flops are clocked from the clock port of the registers around them (``clk``,
-or ``hclk`` beside the AHB-Lite registers) before the clock tree is built, so they are sinks
-of existing leaves, and their SE pins are on ``scan_en``. The scan chains are stitched
+left open. The flops are clocked from the net of the clock port itself, ``clk``, or ``hclk`` where the
+registers around them are mostly on ``hclk``, before the clock tree is built, so they are
+sinks of leaves that no clock gate drives, and their SE pins are on ``scan_en``. The scan chains are stitched
 through them with the other flops, by location, so a spare flop already has its clock leaf
 and its place in a chain when a change makes it a functional register.
 

@@ -27,6 +27,16 @@ viu_top ECO on route 4     8854d1b  sign-off      +25.7     0         +8.1     n
 release 1.0, cluster       0f19c5d  sign-off      +10.8     0         +7.9     n/r      0     3,886.5
 release 1.0, top base      0f19c5d  sign-off      +24.0     0         +8.1     n/r      0     7,851.0
 release 1.0, top ECO       0f19c5d  sign-off      +25.7     0         +8.1     n/r      0     7,864.8
+b11, spares and pins       none     detailed rt.  +10.2     0         +8.5     n/r      16    n/r
+b12, corner channel        none     detailed rt.  +4.6      0         +9.1     n/r      16    n/r
+b13, store slots in hub    none     detailed rt.  -16.4     -20.0     +10.2    n/r      16    n/r
+ECO on b11                 none     detailed rt.  +5.6      0         +8.5     n/r      16    n/r
+ECO on b13                 none     detailed rt.  -16.5     -53.6     +10.2    n/r      16    n/r
+ECO on b13, sizing only    none     detailed rt.  -16.6     -48.9     +10.4    n/r      16    n/r
+release 1.1, cluster       58971c7  sign-off      +17.9     0         +9.2     n/r      0     3,911.3
+release 1.1, top base      58971c7  sign-off      -10.8     -19.4     +9.8     n/r      0     8,144.7
+release 1.1, top ECO       33a090c  sign-off      -11.7     -21.8     +10.1    n/r      0     8,163.2
+release 1.1, top metal     fce0bdf  sign-off      -10.9     -19.7     +9.8     n/r      0     8,144.7
 ========================== ======== ============= ========= ========= ======== ======== ===== ===========
 
 n/r: not recorded in that run. Records: first_synthesis.rst (cell counts and the lane count),

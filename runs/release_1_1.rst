@@ -237,3 +237,12 @@ Shapes changed on M1 to M7 and V1 to V6: the change's own wires and the neighbou
 that the router moved. V7, M8, V8 and M9 are held to the base by the frozen check. A trial
 that planned the new wires on M2 to M4 alone changed the same layers, and one that limited
 the detailed route to M4 routed 15,846 nets anew and was dropped.
+
+Not run
+-------
+
+``make handoff`` was not run for release 1.1, so the hand-off views of the three revisions
+were not written; the pins of every revision were held to the committed file by the
+floorplan and pin checks instead. No sign-off run with ``--release`` was made. The trials
+b11 to b13 ran the flow alone, with no sign-off. The spare groups' clock drivers were not
+checked by a script of the project's own (review row 21).

@@ -11,6 +11,9 @@ endef
 # the place-and-route tool's own repair of a routed design, which finish.tcl sources
 export ROUTED_REPAIR := $(CURDIR)/tools/hooks/routed_repair.tcl
 
+# the timer's settings that make the flat timing check compute delays as sign-off does
+export TIMER_MODEL := $(CURDIR)/tools/hooks/timer_model.tcl
+
 # the place-and-route tool's own command that makes a routed design take on a new
 # netlist, which the ECO stage sources
 export TAKE_NETLIST := $(CURDIR)/tools/hooks/take_netlist.tcl

@@ -18,9 +18,10 @@ set sdc [setting TIMING_SDC]
 set skew_limit [setting TIMING_SKEW_LIMIT]
 set loop_skew_limit [setting TIMING_LOOP_SKEW_LIMIT]
 set loop_slack [setting TIMING_LOOP_SLACK]
+set timer_model [setting TIMER_MODEL]
 set scene "$mode $corner"
 
-foreach file [concat $netlists [list $spef $sdc] [dict values $blocks]] {
+foreach file [concat $netlists [list $spef $sdc $timer_model] [dict values $blocks]] {
   if {![file readable $file]} {
     report 0 "read $scene: no file $file"
     finish
@@ -36,6 +37,9 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+
+# the timer computes delays as sign-off's does (make timer-model-test)
+source $timer_model
 
 # every level as its netlist, each copy of a block with its own parasitics
 foreach netlist $netlists {

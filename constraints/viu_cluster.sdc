@@ -59,6 +59,14 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 }
 
+# In func scan_en is 0 by case analysis, so a scan input reaches only scan data pins
+# that no flop selects (make scan-input-check shows it) and carries no data. Its setup
+# is timed in shift alone, and hold in both modes. The timing views keep the arcs,
+# because the parent times them in shift with the same views.
+if {$mode eq "func" && ![info exists ::env(VIEW_CORNER)] && [llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]]} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 # Inputs that the parent drives from its own registers, or through gates behind
 # them, hold for at least one fast-corner clock-to-output (20 ps) in both modes.
 # rf_ready and the scan inputs come straight from the parent's ports and keep 0.

@@ -86,12 +86,15 @@ budget $fabric 1100 [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] 
 # hclk: scan chain 11, which holds the AHB slave's flops
 budget $fabric 500 [get_ports {scan_in[11]}] [get_ports {scan_out[11]}]
 
-# The scan outputs carry data only in shift. The RTL ties them low, so equivalence
-# leaves them out, and in func the last flop of a chain drives one only as a side
-# effect. Their setup is timed in shift alone, and hold stays timed in both modes. A
-# scan output has paths only in a netlist with scan flops, which are swapped in and
-# stitched after the floorplan.
+# The scan ports carry data only in shift. In func scan_en is 0 by case analysis, so a
+# scan input reaches only scan data pins that no flop selects (make scan-input-check
+# shows it on the placed netlists of both levels), and the last flop of a chain drives
+# a scan output only as a side effect. The RTL ties the outputs low, so equivalence
+# leaves them out. Setup of both is timed in shift alone, and hold stays timed in both
+# modes. The scan ports have paths only in a netlist with scan flops, which are swapped
+# in and stitched after the floorplan.
 if {$mode eq "func" && [llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]]} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 

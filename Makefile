@@ -185,7 +185,8 @@ CI_STEPS := ci-signoff \
 	model-test arb-test arb-model-eco-test arb-eco-test arb-rule-compare-test arb-rule-compare-fail-test fp-units-test \
 	arb-metal-test arb-metal-fail-test \
 	ci-flow ci-early-viu_cluster ci-early-viu_top \
-	viu_cluster-floorplan-check floorplan-check-test viu_cluster-pin-check pin-check-test pin-order-test clock-gate-check
+	viu_cluster-floorplan-check floorplan-check-test viu_cluster-pin-check pin-check-test pin-order-test clock-gate-check \
+	viu_cluster-scan-input-check scan-input-check-test viu_cluster-budget-check budget-check-test timer-model-test
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \

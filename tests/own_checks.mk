@@ -8,19 +8,19 @@ OWN_TIMING_SECONDS ?= 1800
 
 own-checks: viu_cluster-scan-check viu_top-scan-check rtl-xprop-check viu_top-xprop-check \
 	viu_top-timing-check viu_top-target-check viu_cluster-floorplan-check viu_top-floorplan-check \
-	clock-gate-check
+	clock-gate-check viu_cluster-scan-input-check viu_top-scan-input-check viu_cluster-budget-check
 
 # the revision with starvation priority, on its own netlist and parasitics, and its RTL
 # against the base's at the ports of viu_top
 own-checks-eco: viu_top_eco-scan-check eco_rtl-xprop-check viu_top_eco-xprop-check \
-	viu_top_eco-timing-check viu_top_eco-target-check revision-compare-test
+	viu_top_eco-timing-check viu_top_eco-target-check revision-compare-test viu_top_eco-scan-input-check
 
 # the metal revision with merge disable, likewise
 own-checks-metal: viu_top_metal-scan-check metal_rtl-xprop-check viu_top_metal-xprop-check \
-	viu_top_metal-timing-check viu_top_metal-target-check
+	viu_top_metal-timing-check viu_top_metal-target-check viu_top_metal-scan-input-check
 
 own-checks-test: scan-check-test xprop-check-test timing-check-test target-check-test clock-gate-check-test revision-compare-fail-test \
-	hub-check-test
+	hub-check-test scan-input-check-test budget-check-test
 
 # top module of each level that the checks name, where it differs from the level
 OWN_TOP_viu_top_eco := viu_top

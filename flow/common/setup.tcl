@@ -66,6 +66,22 @@ proc read_constraints {} {
 }
 read_constraints
 
+# A port's own buffer, which buffer_ports put on a net with the port alone, stays
+# through every later repair, which may otherwise remove it or join it into a chain.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getITermCount] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "port buffers kept: $kept"
+}
+
 # wire estimates
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -7,11 +7,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # a first placement by wire length orders the scan chains
 global_placement -density $place_density -skip_io
 
-# spare groups over the placed logic, legalized and fixed before the chains take them
-spare_insert
-detailed_placement
-spare_fix
-
 # two clk chains, west half and east half, each through columns
 set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} [scan_flops clk]]
 set half [expr {[llength $flops] / 2}]
@@ -22,7 +17,16 @@ puts "scan chain 1: [scan_stitch {scan_in[1]} {scan_out[1]} $east] flops"
 
 # timing-driven placement of the stitched netlist
 global_placement -density $place_density -timing_driven
+
+# spare groups beside the placed logic and clear of the loop, legalized and fixed
+# before the repairs and the tree
+spare_insert
+spare_splice
+detailed_placement
+spare_fix
+
 buffer_ports
+keep_port_buffers
 repair_design
 detailed_placement
 check_placement

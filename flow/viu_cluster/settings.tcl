@@ -22,6 +22,11 @@ set spare_clocks {clk}
 set spare_pitch 20
 set spare_bin_fill 0.25
 set spare_focus_radius 4
+set spare_clearance 3.0
+set spare_clear_paths {
+  req_grant {}
+  {} {req_valid req_addr[*] req_final}
+}
 set spare_focus {
   request {u_request.*} 2
   sequencer {u_sequencer.*} 2

@@ -107,8 +107,14 @@ proc restitch {head tail order} {
       [$inst findITerm QN] connect $net
     }
   }
+
+  # the tail pin may belong to a scan output's port buffer, which is held for repairs
+  set keeper [$tail getInst]
+  set held [$keeper isDoNotTouch]
+  $keeper setDoNotTouch 0
   $tail disconnect
   $tail connect $net
+  $keeper setDoNotTouch $held
   return [llength $order]
 }
 

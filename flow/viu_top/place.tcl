@@ -7,11 +7,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # a first placement by wire length orders the scan chains
 global_placement -density $place_density -skip_io
 
-# spare groups over the placed logic, legalized and fixed before the chains take them
-spare_insert
-detailed_placement
-spare_fix
-
 # cluster chains leave through the top's scan outputs with the same index
 proc scan_pass {cluster index port} {
   set iterm [[$::block findInst $cluster] findITerm "scan_out\[$index\]"]
@@ -53,9 +48,19 @@ add_flow_constraints
 
 # every port meets a buffer of its own
 buffer_ports
+keep_port_buffers
 
-# timing-driven placement of the stitched netlist, then buffering of the long wires
+# timing-driven placement of the stitched netlist
 global_placement -density $place_density -timing_driven
+
+# spare groups beside the placed logic and clear of the loop, legalized and fixed
+# before the repairs and the tree
+spare_insert
+spare_splice
+detailed_placement
+spare_fix
+
+# buffering of the long wires
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -40,6 +40,10 @@ set spare_clocks {clk hclk}
 set spare_pitch 35
 set spare_bin_fill 0.10
 set spare_focus_radius 6
+set spare_clearance 4.0
+set spare_clear_paths {
+  {u_cluster*/req_valid u_cluster*/req_addr[*] u_cluster*/req_final} {u_cluster*/req_grant}
+}
 set spare_focus {
   arbiter {u_arbiter.* u_bank*.port_*} 3
   ahb {u_ahb.*} 2

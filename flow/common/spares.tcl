@@ -6,6 +6,12 @@
 # $spare_focus, but never within $spare_clearance of a cell on the paths that
 # $spare_clear_paths names, nor of another group.
 
+# The database escapes the brackets in flattened names and the timer does not, so
+# registers are looked up by their names without the escapes.
+proc spare_key {name} {
+  string map {\\ {}} $name
+}
+
 # standard cells that carry logic: no macros, taps, fill or decap
 proc spare_logic_master {master} {
   expr {![$master isBlock] && [string match CORE* [$master getType]] &&
@@ -37,7 +43,8 @@ proc spare_clock {flops clocks} {
   foreach clock $clocks {
     set count 0
     foreach inst $flops {
-      if {[dict exists $::spare_flop_clock [$inst getName]] && [dict get $::spare_flop_clock [$inst getName]] eq $clock} {
+      set name [spare_key [$inst getName]]
+      if {[dict exists $::spare_flop_clock $name] && [dict get $::spare_flop_clock $name] eq $clock} {
         incr count
       }
     }
@@ -245,7 +252,7 @@ proc spare_insert {} {
   foreach clock $::spare_clocks {
     lappend clocks $clock
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
-      dict set ::spare_flop_clock [get_full_name $cell] $clock
+      dict set ::spare_flop_clock [spare_key [get_full_name $cell]] $clock
     }
   }
 
@@ -271,7 +278,7 @@ proc spare_insert {} {
     foreach inst $insts {
       set box [$inst getBBox]
       set area [expr {$area + double([$box getDX]) * [$box getDY]}]
-      if {[dict exists $::spare_flop_clock [$inst getName]]} {
+      if {[dict exists $::spare_flop_clock [spare_key [$inst getName]]]} {
         lappend flops $inst
       }
     }
@@ -288,7 +295,7 @@ proc spare_insert {} {
     set flops {}
     foreach pattern $patterns {
       foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]] && [dict exists $::spare_flop_clock [$inst getName]]} {
+        if {[string match $pattern [$inst getName]] && [dict exists $::spare_flop_clock [spare_key [$inst getName]]]} {
           lappend flops $inst
         }
       }
@@ -377,7 +384,7 @@ proc spare_splice {} {
   # stitched flops by clock, with the SI pin that follows each
   set stitched {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
+    set name [spare_key [$inst getName]]
     if {[string match spare* $name] || ![dict exists $::spare_flop_clock $name]} continue
     set scan_out [$inst findITerm QN]
     if {$scan_out eq "NULL" || [$inst findITerm SI] eq "NULL" || [$scan_out getNet] eq "NULL"} continue

@@ -38,6 +38,7 @@ add_flow_constraints
 # their wires ran half as long again as the placement estimate.
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+repair_hold_off_loop -hold_margin 6
 repair_timing -setup
 repair_hold_off_loop -hold_margin 6
 detailed_placement

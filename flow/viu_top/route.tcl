@@ -13,7 +13,10 @@ report_stage 5_1_global_route
 report_loop 5_1_global_route
 reserve_loop_margin
 
+# Hold goes first: the setup repair mends the hold misses that it finds itself, without
+# the loop's hold reserve, and padded the loop's shared segment with eight buffers.
 global_route -start_incremental
+repair_hold_off_loop -setup_margin $route_setup_margin -hold_margin 6
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold_off_loop -setup_margin $route_setup_margin -hold_margin 6
 detailed_placement

@@ -427,6 +427,13 @@ The block has 27,330 scan flops. A pattern therefore takes 2,929 shift cycles, 2
 with starvation priority adds its eight refusal flops to chain 10, which then holds 2,935
 (runs/viu_top_eco.rst), so its pattern takes 2,935 cycles, 29.4 us.
 
+In ``func`` ``scan_en`` is held low, so a flop's scan data pin is never selected. A scan
+input then carries no data, and the only paths from it end at scan data pins, through
+buffers and inverters, as ``make LEVEL-scan-input-check`` shows on the routed netlist of each
+level. The setup of paths from the scan inputs and to the scan outputs is therefore timed in
+``shift`` only, at both levels, and their hold in both modes. The cluster's timing views keep
+the scan inputs' setup arcs, which the top times in ``shift``.
+
 Clock gates are ``ICGx1`` cells behind the wrapper ``viu_clock_gate``, with the test enable
 on ``scan_en`` so that gated flops shift. They serve wide registers that load on a
 qualifier. With ``scan_en`` low, a gated clock stays low in every cycle whose enable is low
@@ -643,25 +650,34 @@ and its place in a chain when a change makes it a functional register.
 Cells are named ``spareNN_KIND_I`` (for example ``spare07_nand2_1`` or ``spare07_flop_0``), with
 the group number ``NN`` and the tie cell ``spareNN_tie`` on net ``spareNN_low``.
 
-Groups are placed after the first global placement, which shows where each unit's logic
-lies. One group goes to every bin of a square grid in which the placed cells fill at least a
-set share of the bin, at the centroid of those cells, so every unit gets groups in proportion
-to its placed logic. More groups are placed on a small ring around the centroid of the
-registers that later changes are most likely to touch. A group whose place lies in the hub
-region joins it. The groups are legalized, then fixed, before the scan chains and the clock
-tree are built. The gates and the tie cells are dont_touch, so that no repair sizes, buffers
-or removes them. The flops are not, because the tree builder refuses dont_touch sinks, but
-they are fixed in place and have no timing path that a repair would work on.
+Groups are placed after the timing-driven global placement, which puts each unit's logic
+where it stays, the registers at the ports included. One group goes to every bin of a square
+grid in which the placed cells fill at least a set share of the bin, at the centroid of those
+cells, so every unit gets groups in proportion to its placed logic. More groups are placed
+around the centroid of the registers that later changes are most likely to touch, from a
+small radius outward. No group is placed within a set clearance of a cell on the
+request-grant paths (at the top, from the clusters' request pins to their grant pins; in the
+cluster, behind the grant pin and ahead of the request pins) or of another group, so the
+spares sit beside the logic that they serve and never among the loop's cells. A group whose
+place lies in the hub region joins it. The groups are legalized, then fixed, before the
+repairs and the clock tree, and each spare flop is spliced into the scan chain beside the
+nearest stitched flop of its clock. The gates and the tie cells are dont_touch, so that no
+repair sizes, buffers or removes them. The flops are not, because the tree builder refuses
+dont_touch sinks, but they are fixed in place and have no timing path that a repair would
+work on.
 
-============ ===== ======== ============================================================
-Level        Pitch Bin fill Focus groups
-============ ===== ======== ============================================================
-viu_cluster  20 um 25%      request (``u_request.*``) 2, sequencer (``u_sequencer.*``) 2
-viu_top      35 um 10%      bank arbiter and bank ports (``u_arbiter.*``, ``u_bank*.port_*``)
-                            3, AHB-Lite registers (``u_ahb.*``) 2, core registers
-                            (``u_core_regs.*``) 2, dispatcher control
-                            (``u_dispatch.u_credit*``, ``token_*``, ``issue_*``) 2
-============ ===== ======== ============================================================
+============ ===== ======== ========= ===================================================
+Level        Pitch Bin fill Clearance Focus groups, from 4 um (cluster) or 6 um (top)
+============ ===== ======== ========= ===================================================
+viu_cluster  20 um 25%      3 um      request (``u_request.*``) 2, sequencer
+                                      (``u_sequencer.*``) 2
+viu_top      35 um 10%      4 um      bank arbiter and bank ports (``u_arbiter.*``,
+                                      ``u_bank*.port_*``) 3, AHB-Lite registers
+                                      (``u_ahb.*``) 2, core registers
+                                      (``u_core_regs.*``) 2, dispatcher control
+                                      (``u_dispatch.u_credit*``, ``token_*``,
+                                      ``issue_*``) 2
+============ ===== ======== ========= ===================================================
 
 The cluster's logic fills its core densely, so a fine grid with a high bin fill covers it.
 The top's logic is spread thinly over the L between the SRAM stacks and the band, so its grid
@@ -734,7 +750,8 @@ other functional ports            500 ps                500 ps
 any port in ``shift``, of 10 ns   4.0 ns                6.0 ns
 ================================= ===================== =================
 
-The minimum input and output delay is 0 for hold.
+The minimum input and output delay is 0 for hold. Every port has a buffer of its own beside
+it, which later repairs may size but never remove.
 
 Cluster ports
 -------------
@@ -764,6 +781,14 @@ Cluster port                                     Budget Derivation
 ``rst_n`` (in)                                   500 ps synchronous, from the top's reset pipeline
 ``scan_*``                                       4.0 ns ``shift`` only
 ================================================ ====== ========================================
+
+What the cluster's timing views may ask and give at each port is budgeted in
+constraints/viu_cluster_budget.csv, by port group, corner and arc: the setup and hold at its
+inputs and the clock to output at its outputs, each derived from the top's timing (the
+clock arrival at the cluster's pins against the top's registers, the top's port budgets and
+its wires), read at a stated input slew and load, with the reason on each row. The views of
+every build are held to it by ``make viu_cluster-budget-check``, so that a cluster that passes
+its own sign-off cannot move its interface beyond what the top was closed for.
 
 
 Size and lane count

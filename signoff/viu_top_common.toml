@@ -48,6 +48,12 @@ scheme = "qualified"
 from = ["u_core_regs.rdata_q"]
 reason = "read data of a core register, held from before the acknowledge rises until the request falls"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_cluster*.scan_in"]
+reason = "in func scan_en is 0, so a scan input reaches only scan data pins that no flop selects, at the top and inside the cluster (make scan-input-check on both levels), and carries no data; its setup is timed in shift and its hold in both modes"
+
 [[allow]]
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "quad_data[63]"]

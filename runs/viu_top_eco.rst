@@ -194,3 +194,45 @@ transitions. Giving the repair sizing alone closed the loop with less margin and
 cells, since the remaining misses were then mended across more stages. The cause of the
 shorter loop was not found, and the miss stands in signoff/pending with the release run's
 figure.
+
+The repaired base
+-----------------
+
+The base was repaired at the causes of its losses (runs/viu_top_base_repair.rst): spares
+placed from the timing-driven placement and clear of the loop, port buffers held, and the
+reserved hold repair ahead of the setup repair. Attempts on its first build (b0e3186) and on
+the final one (8574506), judged in a stage script of their own, full to the final database
+unless a global-route figure is given:
+
+============================================== ======= ======== ===== ========= ========= =========
+Attempt                                        Base    Brought  Added Moved     Loop at   Setup at
+                                                       in                       the end   the end
+============================================== ======= ======== ===== ========= ========= =========
+committed ECO stage                            b0e3186 121      185   45        +74.3 ps  +9.1 ps
+the stage timed as sign-off's timer            b0e3186 121      179   40        +43.5 ps  +8.6 ps
+(gates' joined inputs one by one)                                               (glob.)   (glob.)
+base cells within 8 um of the new ones free    b0e3186 121      175   180       +34.0 ps  +18.8 ps
+to move, for room next to their loads                                           (glob.)   (glob.)
+no repair at global route, the routed repair   b0e3186 121      109   31        -8.8 ps   -110.5 ps
+by sizing alone
+global-route repair by sizing, pin swaps and   b0e3186 121      110   23        +37.5 ps  -112.0 ps
+thresholds alone
+synthesis with the refusal counts' cone        8574506 534      n/r   n/r       +85.1 ps  -2.6 ps
+bounded at 350 ps                                                               (glob.)   (glob.)
+committed ECO stage                            8574506 152      202   44        +49.8 ps  +19.1 ps
+no repair at global route, the routed repair   8574506 152      159   28        -26.2 ps  -122.9 ps
+with buffers, three rounds
+============================================== ======= ======== ===== ========= ========= =========
+
+Timing the stage as sign-off's timer changed the loop at global route by 0.4 ps, so the
+router's extra delay on joined inputs is not what the repair spends its cells on. Room
+beside the new cells did not help either: the loop at global route stayed at -107.0 ps. What
+the revision's logic needs is about 110 ps on the paths from the new refusal counts through
+the grant logic to the store's final registers and on the loop itself, which sizing alone
+does not give (about -110 ps left) and which the committed repair closes with 50 to 65
+added cells. The count that comes in before any repair depends on how much of the base's
+arbiter logic the base's own repairs rebuilt: 135 on release 1.0's base, 121 on b0e3186 and
+152 on the final base, where the route stage rebuilt 96 cones. Bounding the refusal counts'
+cone in synthesis rebuilt far more of the arbiter (534 cells brought in). The goal of 150
+added cells is missed on the repaired base by 52 cells, and the miss stays in
+signoff/pending with the release run's figure.

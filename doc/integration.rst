@@ -173,8 +173,17 @@ AHB-Lite (``h*``), of the 2,500 ps period                   hclk   1,100 ps     
 =========================================================== ====== ============ ========
 
 ``rst_n`` is bounded by a maximum delay of one core period (1.0 ns) into its synchronizer
-and has no hold check. In ``func`` the scan outputs are not timed for setup, because they
-carry data only while shifting.
+and has no hold check. In ``func`` neither the scan inputs nor the scan outputs are timed
+for setup, because they carry data only while shifting: with ``scan_en`` low a scan input
+reaches only scan data pins that no flop selects. Their hold is timed in both modes. A
+parent that drives a scan input from logic that also serves ``func`` must keep that logic
+off the scan input in ``func``.
+
+The cluster's timing views are held to an interface budget of their own
+(constraints/viu_cluster_budget.csv), which gives for every group of the cluster's ports the
+setup, hold and clock to output that the views may show at SS and FF. A rebuilt cluster
+whose views leave the budget fails ``make viu_cluster-budget-check``, so the top needs no new
+timing closure for a cluster that passes it.
 
 
 Scan
@@ -192,10 +201,10 @@ Chains  Clock    Flops
 ======= ======== ==============================================================
 
 Shift runs with ``scan_en`` high and both clocks at 100 MHz. ``scan_en`` is held low in
-``func``. In release 1.1 the spare flops are in the chains too: the top's chains 8 to 10
-hold 2,943, 2,943 and 2,941 flops and chain 11 holds 97, the clusters' 2,324 and 2,325 (scan
-shift check of the release 1.1 base), so a pattern takes 2,943 shift cycles, 29.4 us at
-100 MHz. The metal revision keeps these chains, with three of their spare flops now
+``func``. In release 1.1 the spare flops are in the chains too: on the repaired base the
+top's chains 8 to 10 hold 2,945, 2,945 and 2,943 flops and chain 11 holds 97, the clusters'
+2,322 and 2,327 (scan shift check of commit 8574506), so a pattern takes 2,945 shift cycles,
+29.5 us at 100 MHz. The metal revision keeps these chains, with three of their spare flops now
 functional. In release 1.0 the longest chain had 2,929 flops in the base revision and 2,935
 in the ECO revision, whose eight new flops join chain 10. The chain lengths are given in doc/spec.rst
 (section Scan and clock gating).

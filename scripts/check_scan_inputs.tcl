@@ -1,21 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set passed 0
-set failed 0
-
-proc report {name ok detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc finish {} {
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed > 0}]
-}
+source [file join [file dirname [info script]] report.tcl]
 
 # a placed DEF, or a netlist with its top module and Liberty
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
@@ -35,12 +19,12 @@ if {[info exists ::env(SCAN_INPUT_DEF)]} {
     set libs $::env(SCAN_INPUT_LIBERTY)
   }
 } else {
-  report read 0 "SCAN_INPUT_DEF names no DEF, nor SCAN_INPUT_NETLIST and SCAN_INPUT_TOP a netlist"
+  report 0 "read: SCAN_INPUT_DEF names no DEF, nor SCAN_INPUT_NETLIST and SCAN_INPUT_TOP a netlist"
   finish
 }
 foreach file [concat $lefs $libs $design] {
   if {![file readable $file]} {
-    report read 0 "$file is missing"
+    report 0 "read: $file is missing"
     finish
   }
 }
@@ -58,7 +42,7 @@ if {[catch {
     link_design $::env(SCAN_INPUT_TOP)
   }
 } message]} {
-  report read 0 "$design: $message"
+  report 0 "read: $design: $message"
   finish
 }
 set block [ord::get_db_block]
@@ -68,7 +52,7 @@ set ports [lsort -dictionary [lmap bterm [$block getBTerms] {
   expr {[string match {scan_in\[*\]} [$bterm getName]] && [$bterm getIoType] eq "INPUT" ? [$bterm getName] : [continue]}
 }]]
 if {![llength $ports]} {
-  report read 0 "$level in $design has no scan_in port"
+  report 0 "read: $level in $design has no scan_in port"
   finish
 }
 puts "$level from $design: [llength $ports] scan inputs"
@@ -125,11 +109,11 @@ foreach port $ports {
 
   if {[llength $wrong]} {
     set others [expr {[llength $wrong] > 1 ? ", and [expr {[llength $wrong] - 1}] other pins" : ""}]
-    report $port 0 "reaches [lindex $wrong 0]$others"
+    report 0 "$port: reaches [lindex $wrong 0]$others"
   } elseif {![llength $ends]} {
-    report $port 1 "no load, which is allowed only where the RTL leaves the input unread"
+    report 1 "$port: no load, which is allowed only where the RTL leaves the input unread"
   } else {
-    report $port 1 [join [concat [list "[llength $ends] scan data pins (through $passes buffers and inverters)"] $handed] {, }]
+    report 1 [join [concat [list "$port: [llength $ends] scan data pins (through $passes buffers and inverters)"] $handed] {, }]
   }
 }
 

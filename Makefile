@@ -206,30 +206,39 @@ clean-%:
 	rm -rf build/$* build/synth/$*
 
 # Every level from a clean checkout to GDS, then the sign-off runs and the project's own
-# checks, each of them run whatever the others gave. The revision with starvation
-# priority and the metal revision follow the base, whose routed database each starts from.
-.PHONY: signoff signoff-base signoff-eco signoff-metal
-signoff: signoff-base signoff-eco signoff-metal
-
-# SIGNOFF_FLAGS=--release applies the release bars to each run
-SIGNOFF_FLAGS ?=
-
-signoff-base: viu_cluster-views viu_cluster-final viu_top-final
+# checks, each of them run whatever the others gave. The cluster's run comes first, beside
+# the top's flow, since every top run's levels check reads its report; then the base and the
+# two revisions, which start from the base's routed database, run side by side.
+.PHONY: signoff signoff-cluster signoff-base signoff-eco signoff-metal
+signoff:
 	status=0; \
-	signoff run signoff/viu_cluster.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/viu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-cluster viu_top-final || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-base signoff-eco signoff-metal || status=1; \
+	exit $$status
+
+# SIGNOFF_FLAGS=--release applies the release bars to each run; SIGNOFF_JOBS sets each
+# run's parallel jobs apart from the flow's THREADS
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
+
+signoff-cluster: viu_cluster-views viu_cluster-final
+	signoff run signoff/viu_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-base: viu_top-final
+	status=0; \
+	signoff run signoff/viu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 signoff-eco: viu_top_eco-final
 	status=0; \
-	signoff run signoff/viu_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/viu_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-eco arb-eco-test || status=1; \
 	exit $$status
 
 signoff-metal: viu_top_metal-final metal-sources build/synth/viu_top_metal/netlist.v
 	status=0; \
-	signoff run signoff/viu_top_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/viu_top_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-metal || status=1; \
 	exit $$status
 

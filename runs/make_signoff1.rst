@@ -1,5 +1,5 @@
 make signoff 1: both levels from a clean clone
-=============================================
+==============================================
 
 Commit 22e1a68 was cloned into a new folder with an empty ``build/``, and
 ``make viu_cluster-views viu_cluster-final viu_top-final THREADS=8`` built the cluster and

@@ -28,8 +28,8 @@ hold buffers at the top without the rf ports    2,244         3,583         2,31
 cluster's rf_ready setup, slow view (rise/fall) 106.7/104.8   148.1/154.2   105.4/109.8
 scan_in[6] into cluster 3, setup in func,       +50.1 ps      -5.3 ps       not timed in
 flow's final                                                                func
-flat setup inside a cluster (mul_x stage 1 to   +78.2 ps      -20.4 ps      see the
-stage 2), the check's timer                                                 release run
+flat setup inside a cluster (mul_x stage 1 to   +78.2 ps      -20.4 ps      check's WNS
+stage 2), the check's timer                                                 +24.7 ps
 quad_valid's port buffer                        present       removed       held
 cluster wire length                             128,920 um    132,686 um    134,534 um
 =============================================== ============= ============= ==============
@@ -69,6 +69,39 @@ Against release 1.0's same path the repaired base is still 88.9 ps slower: the l
 33.1 ps (two LVT cells and smaller drives), a repeater inside the logic 41.6 ps and the
 cluster's clock to ``req_addr[3]`` 18.1 ps. Release 1.0's worst pair of all sixteen,
 cluster 0 to itself at +200.9 ps, is exceeded.
+
+Focus groups
+~~~~~~~~~~~~
+
+``make spare-focus`` (scripts/spare_focus_report.tcl) measures each focus group of the final
+databases of the repaired base, built at 8 threads in the session of 2026-12-21 from 11:42
+UTC: the distance from the middle of the group's 16 cells to its registers' centroid and to
+the nearest of its registers, and the count of its registers within 20 um.
+
+=========== ================ ======= ======== ======= ========== =================================
+Level       Focus            Group   Centroid Nearest Within 20  Nearest register
+=========== ================ ======= ======== ======= ========== =================================
+viu_top     arbiter, ports   spare17 6.1 um   4.3 um  56 of 56   ``u_bank0.port_read_q``
+viu_top     arbiter, ports   spare18 6.0 um   1.2 um  56 of 56   ``u_bank0.port_word_q[0]``
+viu_top     arbiter, ports   spare19 7.2 um   2.1 um  56 of 56   ``u_bank1.port_word_q[3]``
+viu_top     AHB-Lite         spare20 5.9 um   2.4 um  90 of 93   ``u_ahb.scratch_q[21]``
+viu_top     AHB-Lite         spare21 6.0 um   1.8 um  86 of 93   ``u_ahb.scratch_q[12]``
+viu_top     core registers   spare22 6.2 um   1.7 um  170 of 239 ``u_core_regs.rdata_q[3]``
+viu_top     core registers   spare23 6.1 um   5.1 um  172 of 239 ``u_core_regs.rdata_q[3]``
+viu_top     dispatch control spare24 6.0 um   22.6 um 0 of 184   ``u_dispatch.token_group[18][1]``
+viu_top     dispatch control spare25 6.2 um   21.6 um 0 of 184   ``u_dispatch.token_group[18][1]``
+viu_cluster request          spare14 3.6 um   4.7 um  10 of 12   ``u_request.req_addr_q[5]``
+viu_cluster request          spare15 3.8 um   5.9 um  10 of 12   ``u_request.req_addr_q[3]``
+viu_cluster sequencer        spare16 4.1 um   5.0 um  16 of 47   ``u_sequencer.flat_q[2]``
+viu_cluster sequencer        spare17 4.1 um   2.3 um  27 of 47   ``u_sequencer.attr_q[1]``
+=========== ================ ======= ======== ======= ========== =================================
+
+In release 1.1's first base the AHB-Lite groups stood 149 um from the nearest AHB-Lite
+register; they now stand within 2.4 um. The dispatcher's control registers lie on a ring
+round their centroid, with none within 20 um of it, so its two groups, placed on the ring
+of 6 um that the specification gives, stand 22 um from the nearest of them. A group placed
+from the nearest register rather than the centroid would serve such a spread focus better;
+that was not tried.
 
 Later repairs still move and add cells around the groups, so that three of the arbiter's
 groups stand within 4.3 um of a loop cell in the final database (spare17 to spare19), and

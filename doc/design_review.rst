@@ -2,14 +2,14 @@
 Design review
 =============
 
-The plan of Market-VIU was reviewed before design work began, by reviewers who had no part in
-it and were given only the requirements and the plan. Each finding below was shown with a
+The plan of Market-VIU was reviewed before design work began, apart from its making and on
+the requirements and the plan alone. Each finding below was shown with a
 failing case and was fixed in the plan. No requirement was eased. Later work that changes the
 architecture gets the same review. A second review of the plan, rows 13 to 16, found its
 cases while the design was being closed, and each was run on the design as it then stood.
 The starvation-priority change was reviewed in the same way against the frozen RTL and the
 reference model, rows 17 to 20. The spare cells and the metal revision with merge disable
-were reviewed on the specification alone, rows 21 to 27; the reviewers read no RTL, script or
+were reviewed on the specification alone, rows 21 to 27; the review read no RTL, script or
 run record.
 
 The bench runs are those of the testbench tb/viu_tb.sv. The status column says

@@ -728,9 +728,11 @@ The base revision must close the loop with at least 100 ps of slack, which cover
 that the starvation priority's two gate levels take at most, derated, with a margin of 16 ps.
 If placed timing shows that it cannot, the next-request select is mirrored at the hub from
 candidates that the cluster sends a cycle ahead, so that the loop closes inside the top. The
-port behavior stays cycle-exact either way. The routed base top (route 4,
-runs/viu_top_route4.rst) closes the loop with +243.9 ps in flat timing, and the revision with
+port behavior stays cycle-exact either way. The routed base top of release 1.0 (route 4,
+runs/viu_top_route4.rst) closes the loop with +243.9 ps in flat timing, and its revision with
 starvation priority with +69.5 ps (runs/viu_top_eco.rst), where the table expects 33 to 54 ps.
+Release 1.1's repaired base (commit 8574506) closes it with +224.4 ps, and its revision with
+starvation priority with +63.1 ps (runs/release_1_1.rst).
 
 Top ports
 ---------

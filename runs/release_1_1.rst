@@ -3,14 +3,194 @@ Release 1.1
 
 Release 1.1 makes the base ready for changes in metal alone, lays the revision with
 starvation priority on the new base again and adds the first metal-only change, the metal
-revision with merge disable. It is not signed off: the base top misses setup by 10.8 ps on
-two scan inputs into cluster 3 and has one input port without its port buffer, the
-project's flat timing misses setup by 20.4 ps inside cluster 1, and the revision with
-starvation priority added 221 cells against the limit of 150. These items stand in
-signoff/pending. The cluster passed its sign-off.
+revision with merge disable. Its first run (commit 58971c7, section The first run) lost
+margin against release 1.0 in the loop, the clusters' interface and the hold repair. The
+repaired base (commit 8574506) takes that back at the causes (runs/viu_top_base_repair.rst),
+and its runs follow. Its release run, ``make signoff`` with the release bars in a clean clone of
+commit 23abf7e, gave SIGNOFF PASS for the cluster, the base and the metal revision. The
+revision with starvation priority fails the release bars on its one open item alone, 202
+cells added against the limit of 150 (signoff/pending), which a release may not leave open,
+so release 1.1 is signed off for the cluster, the base and the metal revision, and not for
+the revision with starvation priority.
 
-The run
--------
+The runs of the repaired base
+-----------------------------
+
+The flow of the repaired base is that of commit 8574506; later commits change the make
+rules of the sign-off runs, checks, documents and records, and no input of a stage. Two
+builds were made on 2026-12-21, both at 8 threads, on a machine whose ``build/`` had been
+emptied:
+
+- In the project's checkout, from 11:42 UTC: ``make viu_cluster-final viu_cluster-views
+  viu_top-final viu_top_eco-final viu_top_metal-final`` with the metal revision's netlist,
+  then ``signoff run signoff/viu_cluster.toml -j 4 --record`` and, for the base and both
+  revisions, ``signoff run ... -j 4 --record --only
+  bench,size,placement,routing,power,slack,sdc,constrained,exceptions``, which wrote the
+  figures of runs/signoff.csv (commit 23abf7e). Own checks ran there with ``make
+  own-checks``, ``make own-checks-eco arb-eco-test`` and ``make own-checks-metal``, the
+  hand-off views with ``make handoff``, and the top's drc item twice more with ``--seed 2``
+  and ``--seed 3``, each in its own ``--out``.
+- The release run, in a clean clone of commit 23abf7e beside the locked limits, with an
+  empty ``build/``, from 12:47 UTC: ``make signoff THREADS=8 SIGNOFF_JOBS=4
+  SIGNOFF_FLAGS=--release``, which runs the cluster's sign-off beside the top's flow and then
+  the three revisions side by side, each with its own checks.
+
+The two builds' final GDS files of the cluster, the base and both revisions are byte for
+byte alike, as are the base's final DEFs. The flow's own figures: top setup +19.2 ps and loop
++209.9 ps at the flow's final, the ECO stage's 202 cells added and 44 moved.
+
+.. image:: pictures/viu_top_release_1_1.png
+   :width: 640
+
+Sign-off of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   SIGNOFF PASS viu_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS viu_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS viu_top-metal: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF FAIL viu_top-eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+
+The revision with starvation priority's one failure::
+
+   fail cells_added: 202 (at most 150) [open: 202 cells added on the repaired base (commit 8574506), ...]
+
+Each record check passed: every main figure equals the recording runs' figures in
+runs/signoff.csv.
+
+====================================== ================ ================ ================ ======================
+Figure                                 viu_cluster      viu_top-base     viu_top-eco      viu_top-metal
+====================================== ================ ================ ================ ======================
+setup slack, SS                        +3.96 ps         +24.8 ps         +24.6 ps         +24.8 ps
+hold slack, worst corner               +7.8 ps          +10.0 ps         +10.0 ps         +9.9 ps
+static IR drop, VDD                    0.19 %           1.69 %           1.69 %           1.69 %
+power at TT, workload (estimate)       32.0 mW          202.0 mW         202.1 mW         202.0 mW
+placed cells (spares included)         26,260 (288)     61,043 (416)     61,207 (416)     61,043 (416, 23 used)
+cells at synthesis                     21,559           39,320           39,413           39,325
+wire length                            134,534 um       909,044 um       911,586 um       909,427 um
+clock skew                             58.5 ps          42.2 ps          44.1 ps          42.2 ps
+====================================== ================ ================ ================ ======================
+
+Own checks
+~~~~~~~~~~
+
+In the project's checkout, on the sign-off's netlists and parasitics of the recording runs,
+every own check passed on each revision. The flat timing check::
+
+   PASS setup func slow: WNS 24.7 ps, TNS 0.0 ps
+   PASS hold func fast: WNS 7.8 ps, TNS 0.0 ps
+   PASS skew clk slow: 91.0 ps over 27450 clock pins with 21 of SRAMs, at most 100 ps
+   PASS loop slow: worst pair u_cluster3 to u_cluster0, slack 224.4 ps, at least 100 ps
+   PASS loop skew slow: 13.0 ps over 40 registers of 4 copies, at most 30 ps
+
+The revision with starvation priority reads setup +24.5 ps, loop +63.1 ps (at least 0),
+skew 92.8 ps and loop-register skew 12.7 ps; the metal revision setup +24.7 ps, loop
++202.6 ps, skew 91.0 ps and loop-register skew 13.0 ps; hold at FF is +7.8 ps in all three.
+The scan check traced and shifted the 12 chains of the top (longest 2,945 flops) and the
+cluster's 2 (2,322 and 2,327); the four-state runs passed on the RTL and the final netlists
+of each revision; the floorplan checks gave the L of 105,753 um2, channels of 11.496 um and
+the cluster's starting utilization of 52.5% with the spares apart; the targets check gave
+SLVT shares of 7.3% in the cluster, 7.9% at the top (8.2% in the revision with starvation
+priority) and 7.5% for the block (7.7%); the clock-gate check, the scan input checks of each
+level and revision, and the cluster's interface budget (22 of 22 rows) passed. ``make
+arb-eco-test`` passed on three draws, and ``make revision-compare-test`` found the RTL of the
+two earlier revisions equal at every port in every cycle of the twelve bench runs. The pin
+and pin-order checks and their tests ran in ``make ci``. ``make handoff`` wrote the views of
+the three revisions and of the cluster, and found each revision's 890 pins in the order of
+doc/pin_order.rst. In the release run, each revision's own checks ran
+again after its sign-off, on that run's netlists and parasitics, and passed; ``make
+signoff`` exited 2 there, on the revision with starvation priority's sign-off alone.
+
+Spare groups
+~~~~~~~~~~~~
+
+Every focus group stands within 7.2 um of its registers' centroid, and all but the
+dispatcher's within 5.9 um of the nearest of its registers (runs/viu_top_base_repair.rst,
+section Focus groups, by ``make spare-focus``). No spare cell is on a request-grant path.
+
+Review finding 5
+~~~~~~~~~~~~~~~~
+
+ASAP7 has no sign-off deck. The drc item runs the flow's KLayout deck on a draw of the die's
+10 um windows, a fifth of them at the top (288 of 1,440) and 36 of the cluster's 121, and
+counts apart, without judging them, the markers of the rules that stock blocks break too.
+The top's drc item ran three times on the same GDS: in the release run (seed 0), and with
+``signoff run signoff/viu_top.toml --only drc --seed 2 -j 3 --out build/signoff_drc_seed2``
+and the same with ``--seed 3`` in the project's checkout, whose GDS is byte for byte the
+release run's. Each passed: 0 markers in the judged rules.
+
+============ ================= ======================== =========================
+Draw         Windows           In the notch (tap only)  Markers in unjudged rules
+============ ================= ======================== =========================
+seed 0       288 of 1,440      19                       144,488
+seed 2       288 of 1,440      21                       144,740
+seed 3       288 of 1,440      17                       147,777
+============ ================= ======================== =========================
+
+The unjudged markers of all three draws lie in the same 15 rules: the grid vias' AUX.2 rules
+on V2, V4, V5, V6 and V7, the cells' own M1.S.2, LIG.S.4-5, LIG.LISD.S.7, V0.S.1 and
+GATE.S.1, the spacing rules M4.S.3 to M4.S.5 and M5.S.5, and M8.S.8. ``scripts/drc_windows.py``
+draws the windows (runs/pictures/viu_top_drc_windows.png: seed 0 red, seed 2 blue, seed 3
+green, each inset a little further, on the die's outline; a window in the notch holds only
+its nearest tap and is counted, not drawn). The draws favour the wire-dense band of the hub
+and the crossbar: seeds 0 and 2 share 184 windows, 0 and 3 share 182, 2 and 3 share 194, and
+all three together cover 410 of the 1,440 windows, with few in the clusters' interiors and
+the SRAM stacks' own area.
+
+.. image:: pictures/viu_top_drc_windows.png
+   :width: 640
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The metal stage took 23 spare cells. The new register of the AHB-Lite ``CTRL`` bit is
+``spare21_flop_1`` on ``hclk``, 2.8 um from the nearest AHB-Lite register
+(``u_ahb.scratch_q[12]``) and 7.0 um from the AHB-Lite registers' centroid (302 um in the
+first run). One new connection reaches more than 60 um from its driver, the new register's
+output to the inverter ``spare15_inv_1`` at the synchronizer, 172.8 um away, and goes through
+``spare21_buf_0``, because the synchronizer's flops on ``clk`` must stand by the arbiter they
+feed. ``python3 scripts/def_layers_compare.py`` on the base's and the revision's final DEFs
+of the checkout's build found no component changed, 47 nets with changed connections and 16
+other nets moved by the router, with shapes changed on M2 to M7 and V1 to V6::
+
+   layer  shapes  nets        layer  shapes  nets
+   V1        192  48          V4         66  13
+   M2        370  53          M5         61  17
+   V2        338  53          V5         40  12
+   M3        315  54          M6         56  14
+   V3        140  39          V6         48   9
+   M4        118  41          M7         25   9
+
+V7, M8, V8 and M9 are held to the base by the frozen check.
+
+One attempt kept the change to fewer layers, in a trial on an identical build of the base
+earlier on 2026-12-21: the changed nets were routed with ``set_net_routing -layers M2-M4``.
+It routed with 0 markers, setup +19.2 ps and loop +196.8 ps by the flow, but M5 to M7 and V4
+to V6 still changed, since the old wiring of nets that only gained a load was removed and
+routed again, and 21 other nets moved (by a scratch comparison of that session, which read
+17 where the script above reads 16 on the committed stage). It was not taken.
+
+Revision with starvation priority
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage brought in 152 cells with the revision's netlist, added 202 and moved 44
+against the base's routed DEF (limits 150 and 400); setup +19.1 ps and loop +49.8 ps by the
+flow. The goal of 150 cells stays in signoff/pending with the eight attempts of
+runs/viu_top_eco.rst.
+
+Not run
+~~~~~~~
+
+The route stage's hold estimates, which put 1,353 hold buffers on the register-file
+ports where the final parasitics need none, were not changed. The dispatcher's focus groups
+were not placed from their nearest registers. The spare groups' clock drivers are not
+checked by a script of the project's own (review row 21). The fewer-layers attempt of the
+metal revision was not taken. No attempt on the starvation ECO's cell count was made
+beyond the eight of runs/viu_top_eco.rst.
+
+The first run
+-------------
 
 The cluster and the base top were built and judged in a clean clone of commit 58971c7
 (/work/rel11, beside the locked limits, so that the lock item is judged) with an empty
@@ -26,11 +206,8 @@ input of the base's stages, so the base databases stand for both (the stamps of 
 stage matched). Runs started 2026-12-21 05:08 UTC (base) and 06:21 and 06:40 UTC (the
 revisions).
 
-.. image:: pictures/viu_top_release_1_1.png
-   :width: 640
-
-Sign-off
---------
+Sign-off of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -66,8 +243,8 @@ them at -3.6 ps by the flow's own extraction; a repair aiming 10 ps above zero r
 ``rf3_ready`` miss by 16.3 ps through four buffers over 30 um; the finish stage now keeps
 only the port buffer on such a chain (commit 58971c7), which took it off the list.
 
-Own checks of the base
-~~~~~~~~~~~~~~~~~~~~~~
+Own checks of the first base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Scan (12 chains traced and shifted, the cluster's 2), the four-state runs of the RTL and the
 top's netlists, the floorplan checks of both levels, the targets (SLVT share 10.6% at the
@@ -183,8 +360,8 @@ routed clean, with any other layer's it did not. flow/viu_top/pin_knots.tcl bloc
 the pins of the marker nets for one more call, so that those nets leave their pins on M5,
 and removes the blockages. In the release run it took the 16 markers to 0.
 
-Revision with starvation priority
----------------------------------
+Revision with starvation priority in the first run
+--------------------------------------------------
 
 The ECO stage ran on the release base in its own clone at 4 threads and added 221 cells and
 moved 31 against the base's routed DEF, against the limits of 150 and 400. Its loop closed
@@ -200,8 +377,8 @@ traced and shifted 12 chains, the four-state runs passed on its RTL and netlist,
 arb-eco-test`` passed on three draws, and ``make revision-compare-test`` found the RTL of both
 revisions equal at every port in every cycle of the twelve bench runs.
 
-Metal revision
---------------
+Metal revision in the first run
+-------------------------------
 
 The metal stage took 25 spare cells and connected them to nets of the base that it found
 by their function: the fabric write with the register index's bit 0, the index's bit 1,
@@ -238,10 +415,10 @@ that the router moved. V7, M8, V8 and M9 are held to the base by the frozen chec
 that planned the new wires on M2 to M4 alone changed the same layers, and one that limited
 the detailed route to M4 routed 15,846 nets anew and was dropped.
 
-Not run
--------
+Not run in the first run
+------------------------
 
-``make handoff`` was not run for release 1.1, so the hand-off views of the three revisions
+``make handoff`` was not run for that build, so the hand-off views of the three revisions
 were not written; the pins of every revision were held to the committed file by the
 floorplan and pin checks instead. No sign-off run with ``--release`` was made. The trials
 b11 to b13 ran the flow alone, with no sign-off. The spare groups' clock drivers were not

@@ -142,8 +142,10 @@ keeps running through a fabric reset.
 A fabric reset assumes that ``clk`` keeps running. The core side finishes a core-domain
 access that ``hresetn`` cut off, which takes about 12 ns with ``clk`` at 1.0 GHz, and the AHB
 slave holds back the next core-domain access for six ``hclk`` cycles (15 ns) and until the
-old acknowledge has fallen. The six cycles are sized for ``clk`` at its functional rate, and
-the testbench also passes with a 2.1 ns ``clk`` period (doc/design_review.rst, finding 14).
+old acknowledge has fallen. Core-domain accesses, their bound of 16 ``hclk`` cycles and the
+hold-off after ``hresetn`` hold for a ``clk`` period of 1.0 to 2.1 ns with ``hclk`` at
+400 MHz. The testbench also passes with a 2.1 ns ``clk`` period (doc/design_review.rst,
+finding 14).
 With ``clk`` stopped, an acknowledge that was already raised cannot fall, so the next
 core-domain access holds ``hreadyout`` low until ``clk`` runs again. Fabric registers stay
 accessible.

@@ -152,7 +152,7 @@ Bits        Field           Meaning
 
 Location 3 acts as center and sets ERROR bit 2. An ``attr_count`` that differs from the
 header's sets ERROR bit 1, and the header's count is used. A quad whose ``coverage`` is
-zero, whatever its mask, produces no output.
+zero, whatever its mask, produces no output, but sets ERROR bits 1 and 2 as any quad does.
 
 Setup packet
 ------------
@@ -237,7 +237,7 @@ clusters that have credits (specification, section Credits).
 
 The output buffer holds two pixels of one attribute in a word, and a word leaves as soon as
 it is complete. With ``rfN_ready`` high, the two beats of a word go in consecutive cycles,
-and the word of pixels 2 and 3 of an attribute follows that of pixels 0 and 1 by
+and the word of pixels 2 and 3 of an attribute follows that of pixels 0 and 1 by at most
 ``8 / LANES`` cycles, the time the lanes take for two pixels.
 
 
@@ -255,7 +255,7 @@ FSTATUS.core_in_reset is set, a core-domain access, new or waiting, ends with th
 ERROR response (``hresp`` high with ``hreadyout`` low, then both high). It leaves no
 effect, because the core reset clears the core-domain registers. No other access ends with
 ERROR. An address without a register reads 0, ignores writes and
-responds OKAY.
+responds OKAY with no wait states.
 
 Registers
 ---------
@@ -287,7 +287,8 @@ writing 1 to bit 0, 1 or 2 clears it, and ``error_id`` is read only.
 
 ``core_in_reset``
    The core's reset flag, set while the core is in reset and for the stretch and
-   synchronizer delay after. Its value after ``hresetn`` follows the core.
+   synchronizer delay after. ``hresetn`` does not reset it, so from the first cycle after
+   ``hresetn`` it shows the core's state.
 
 ``valid_count``
    The number of valid primitives, 0 to 64.
@@ -360,14 +361,14 @@ starvation priority.
        must accept both, but never a part of it. The next core-domain access waits for the
        old handshake to drain and returns its own data.
    * - A W1C write to ERROR and a new error of the same bit in one cycle
-     - The bit stays set, and ``error_id`` is not rewritten.
+     - The bit stays set, and ``error_id`` takes the new error's ID.
    * - A header SRAM write and a dispatcher read in one cycle
      - The write goes first and the read follows in the next cycle. They never meet on one
        word, because a header is written only for an ID that is not valid and read only for
        one that is.
    * - An output-buffer read and write in one cycle
      - The order is free. A beat is read only after its word is written, so the port sees at
-       most a gap in ``rfN_valid`` and no change of data or order.
+       most a gap in ``rfN_valid`` between words and no change of data or order.
 
 
 Revision with starvation priority

@@ -194,7 +194,8 @@ a row, except when a setup write blocks the bank.
 The words of one bank are written in order. A word waits for its bank from the cycle after
 its C beat is taken on the setup port, or from the cycle after the previous word for the same
 bank is written, whichever is later. It is written at the latest in its fifth cycle of
-waiting. The setup port may hold ``setup_ready`` low while words wait.
+waiting. Outside a core reset, ``setup_ready`` is low only while a word waits and the next
+beat is an A beat.
 
 In the revision with starvation priority a starved cluster changes rules 1 and 2, and a word
 can wait one cycle longer (section Starvation priority).
@@ -385,13 +386,17 @@ read them.
 The core side completes its half of the handshake. It can still act on the cut-off request
 until its synchronizer sees the request low, and the acknowledge then needs two ``hclk``
 cycles to come back, about 12 ns in all. The first core-domain access after ``hresetn``
-therefore waits six ``hclk`` cycles after the reset, and until the acknowledge is low,
-before it raises its request. It completes with its own data.
+therefore waits six ``hclk`` cycles from the first rising edge of ``hclk`` at which
+``hresetn`` is high, and until the acknowledge is low, before it raises its request. It
+completes with its own data.
 
 In the metal revision ``hresetn`` also clears CTRL.merge_disable, so the arbiter merges
 again two or three ``clk`` cycles after the reset. Until the first ``hresetn`` the bit and
 its synchronizer hold no defined value, so the fabric must be reset before, or with, the
 first core reset.
+
+The core does not need ``hclk``. Until the first ``hresetn`` CTRL holds no defined value, so
+the counters may count.
 
 
 Scan and clock gating

@@ -15,8 +15,12 @@ if {$mode eq "shift"} {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan enable is held at 0 for capture and at 1 while shifting
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# scan_en is held at 0 in func. In shift it is left free, so that its paths into the SE
+# pins and the clock gates' test enables are timed against its shift budget; the
+# functional paths are then timed at the shift clock as well.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

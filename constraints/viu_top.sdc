@@ -27,8 +27,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# scan enable is held at 0 for capture and at 1 while shifting
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# scan_en is held at 0 in func. In shift it is left free, so that its paths into the SE
+# pins and the clock gates' test enables are timed against its shift budget; the
+# functional paths are then timed at the shift clock as well.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -74,9 +78,9 @@ budget $core 400 [get_ports {setup_valid setup_data[*]}] [get_ports {setup_ready
 budget $core 500 [get_ports rf*_ready] \
   [get_ports {rf*_valid rf*_data[*] rf*_tag[*] rf*_pixel[*] rf*_attr[*] rf*_last}]
 
-# clk: scan chains 0 to 10 and the scan enable
+# clk: scan chains 0 to 10
 set core_chains {0 1 2 3 4 5 6 7 8 9 10}
-budget $core 500 [get_ports [concat scan_en [lmap chain $core_chains {string cat scan_in\[ $chain \]}]]] \
+budget $core 500 [get_ports [lmap chain $core_chains {string cat scan_in\[ $chain \]}]] \
   [get_ports [lmap chain $core_chains {string cat scan_out\[ $chain \]}]]
 
 # hclk: AHB-Lite
@@ -86,14 +90,25 @@ budget $fabric 1100 [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] 
 # hclk: scan chain 11, which holds the AHB slave's flops
 budget $fabric 500 [get_ports {scan_in[11]}] [get_ports {scan_out[11]}]
 
+# clk and hclk: the scan enable reaches the flops and clock gates of both clocks. It keeps
+# its budget against each clock, and each clock's delay times only that clock's flops,
+# since scan_en changes only while both clocks are stopped and never crosses between them.
+budget $core 500 [get_ports scan_en] {}
+set delay [expr {$mode eq "shift" ? 4000 : 500}]
+set_input_delay {*}$fabric -max $delay -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # The scan ports carry data only in shift. In func scan_en is 0 by case analysis, so a
 # scan input reaches only scan data pins that no flop selects (make scan-input-check
 # shows it on the placed netlists of both levels), and the last flop of a chain drives
 # a scan output only as a side effect. The RTL ties the outputs low, so equivalence
 # leaves them out. Setup of both is timed in shift alone, and hold stays timed in both
 # modes. The scan ports have paths only in a netlist with scan flops, which are swapped
-# in and stitched after the floorplan.
-if {$mode eq "func" && [llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]]} {
+# in and stitched after the floorplan. The timing views keep the scan inputs' setup arcs,
+# because the parent times them in shift with the same views.
+if {$mode eq "func" && ![info exists ::env(VIEW_CORNER)] && [llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]]} {
   set_false_path -setup -from [get_ports {scan_in[*]}]
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }

@@ -8,14 +8,15 @@ if {[info exists ::env(CLUSTER_LIB_FAST)]} {
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/viu_top/settings.tcl
 
-# Flow-only timing. Sign-off holds scan_en by case analysis in both modes, and the
-# flow frees it only so that hold is repaired on the shift paths through SI, so its
-# own paths into SE pins and clock gates are left untimed. The grant pins are timed
+# Flow-only timing. The flow frees scan_en, which sign-off holds at 0 in func and
+# times in shift alone, so that hold is repaired on the shift paths through SI and on
+# its own paths into SE pins, cluster pins and clock gates; its setup, with 4 ns in
+# shift, needs no repair and stays untimed at the functional period. The grant pins are timed
 # against a period shortened by the loop margin, which the base revision keeps for
 # the later change to the arbiter; hold repair then also keeps off the loop.
 proc add_flow_constraints {} {
   if {[info exists ::keep_case_analysis]} return
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
   reserve_loop_margin
 }
 
@@ -71,8 +72,8 @@ proc requests {cluster} {
 }
 
 # request-grant loop from each cluster's request register through the hub to the
-# next-request select of each cluster; the worst pair of two clusters goes to the
-# stage's reports
+# next-request select of each cluster, its own too; the worst of the 16 pairs goes to
+# the stage's reports
 proc report_loop {stage} {
   set worst {}
   foreach launch {0 1 2 3} {
@@ -83,7 +84,7 @@ proc report_loop {stage} {
       }
       set slack [get_property [lindex $paths 0] slack]
       puts [format "$stage: loop u_cluster%d to u_cluster%d, slack %.1f ps" $launch $capture $slack]
-      if {$launch != $capture && ($worst eq "" || $slack < [lindex $worst 0])} {
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
         set worst [list $slack $launch $capture]
       }
     }

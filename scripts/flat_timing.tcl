@@ -184,7 +184,7 @@ foreach copy $copies {
 }
 set loop_pins [dict values $loop_pins]
 
-# request of one copy through the hub to the next-request select of another
+# request of each copy through the hub to the next-request select of each copy, its own too
 set worst {}
 foreach from $copies {
   foreach to $copies {
@@ -195,7 +195,7 @@ foreach from $copies {
     }
     set slack [get_property [lindex $paths 0] slack]
     puts [format "loop %s: %s to %s, slack %.1f ps" $corner $from $to $slack]
-    if {$from ne $to && ($worst eq "" || $slack < [lindex $worst 0])} {
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
       set worst [list $slack $from $to]
     }
   }

@@ -4,23 +4,26 @@ OWN_BUILD ?= build/own_checks
 OWN_SIM_SECONDS ?= 1800
 OWN_TIMING_SECONDS ?= 1800
 
-.PHONY: own-checks own-checks-eco own-checks-metal own-checks-test clock-gate-check clock-gate-check-test scan-check-test xprop-check-test timing-check-test target-check-test
+.PHONY: own-checks own-checks-eco own-checks-metal own-checks-test clock-gate-check clock-gate-check-test scan-check-test xprop-check-test timing-check-test target-check-test loop-check-test
 
 own-checks: viu_cluster-scan-check viu_top-scan-check rtl-xprop-check viu_top-xprop-check \
 	viu_top-timing-check viu_top-target-check viu_cluster-floorplan-check viu_top-floorplan-check \
-	clock-gate-check viu_cluster-scan-input-check viu_top-scan-input-check viu_cluster-budget-check
+	clock-gate-check viu_cluster-scan-input-check viu_top-scan-input-check viu_cluster-budget-check \
+	viu_cluster-scan-enable-check viu_top-scan-enable-check
 
 # the revision with starvation priority, on its own netlist and parasitics, and its RTL
 # against the base's at the ports of viu_top
 own-checks-eco: viu_top_eco-scan-check eco_rtl-xprop-check viu_top_eco-xprop-check \
-	viu_top_eco-timing-check viu_top_eco-target-check revision-compare-test viu_top_eco-scan-input-check
+	viu_top_eco-timing-check viu_top_eco-target-check revision-compare-test viu_top_eco-scan-input-check \
+	viu_top_eco-scan-enable-check
 
 # the metal revision with merge disable, likewise
 own-checks-metal: viu_top_metal-scan-check metal_rtl-xprop-check viu_top_metal-xprop-check \
-	viu_top_metal-timing-check viu_top_metal-target-check viu_top_metal-scan-input-check
+	viu_top_metal-timing-check viu_top_metal-target-check viu_top_metal-scan-input-check \
+	viu_top_metal-scan-enable-check
 
 own-checks-test: scan-check-test xprop-check-test timing-check-test target-check-test clock-gate-check-test revision-compare-fail-test \
-	hub-check-test scan-input-check-test budget-check-test
+	hub-check-test scan-input-check-test budget-check-test loop-check-test scan-enable-check-test view-arcs-check-test
 
 # top module of each level that the checks name, where it differs from the level
 OWN_TOP_viu_top_eco := viu_top
@@ -161,7 +164,7 @@ LOOP_SLACK_PS_viu_top_metal := 0
 
 define timing_session
 $(call time_session,scripts/flat_timing.tcl,$(OWN_BUILD)/timing/$(1)/$(2)_$(3).log,\
-  TIMING_TOP=$(call own_top,$(1)) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_SDC=constraints/$(call own_top,$(1)).sdc \
+  TIMING_TOP=$(call own_top,$(1)) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_SDC=$(or $(TIMING_SDC_FILE),constraints/$(call own_top,$(1)).sdc) \
   TIMING_NETLISTS="$(TIMING_NETLISTS_$(1))" TIMING_SPEF=$(call timing_spef,$(1),$(3)) \
   TIMING_BLOCKS="$(call timing_blocks,$(1),$(3))" TIMING_SKEW_LIMIT=$(SKEW_LIMIT_PS) \
   TIMING_LOOP_SKEW_LIMIT=$(LOOP_SKEW_LIMIT_PS) TIMING_LOOP_SLACK=$(or $(LOOP_SLACK_PS_$(1)),$(LOOP_SLACK_PS))); \
@@ -186,6 +189,26 @@ timing-check-test: $(TIMING_NETLISTS_viu_cluster)
 	  TIMING_NETLISTS_viu_cluster=$(OWN_BUILD)/planted/timing/viu_cluster.v > $(OWN_BUILD)/planted/timing/check.log 2>&1
 	grep -E '^FAIL skew clk slow: ' $(OWN_BUILD)/planted/timing/check.log
 	grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(OWN_BUILD)/planted/timing/check.log
+
+# Only cluster 0's path to its own grant misses the loop's 100 ps: the constraints gain a
+# maximum delay on that path alone, set from its slack in a plain run so that it keeps
+# about 50 ps, which passes setup. The check must fail on the loop alone and name the pair.
+loop-check-test: $(TIMING_NETLISTS_viu_top) scripts/flat_timing.tcl constraints/viu_top.sdc
+	rm -rf $(OWN_BUILD)/planted/loop
+	mkdir -p $(OWN_BUILD)/planted/loop
+	$(MAKE) --no-print-directory viu_top-timing-check OWN_BUILD=$(OWN_BUILD)/planted/loop/plain > $(OWN_BUILD)/planted/loop/plain.log 2>&1
+	awk '/^loop slow: u_cluster0 to u_cluster0, slack / { slack = $$7 + 0; found = 1 } \
+	  END { if (!found) exit 1; printf "%.0f\n", 1000 - slack + 50 }' \
+	  $(OWN_BUILD)/planted/loop/plain/timing/viu_top/func_slow.log > $(OWN_BUILD)/planted/loop/max_delay.txt
+	(cat constraints/viu_top.sdc; \
+	  echo 'if {$$mode eq "func"} {'; \
+	  echo "  set_max_delay $$(cat $(OWN_BUILD)/planted/loop/max_delay.txt) -through [get_pins {u_cluster0/req_valid u_cluster0/req_addr[*] u_cluster0/req_final}] -through [get_pins u_cluster0/req_grant]"; \
+	  echo '}') > $(OWN_BUILD)/planted/loop/viu_top.sdc
+	! $(MAKE) --no-print-directory viu_top-timing-check OWN_BUILD=$(OWN_BUILD)/planted/loop/planted \
+	  TIMING_SDC_FILE=$(OWN_BUILD)/planted/loop/viu_top.sdc > $(OWN_BUILD)/planted/loop/check.log 2>&1
+	grep -E '^FAIL loop slow: worst pair u_cluster0 to u_cluster0, slack [0-9.]+ ps, at least 100 ps' $(OWN_BUILD)/planted/loop/check.log
+	grep -E '^PASS setup func slow: ' $(OWN_BUILD)/planted/loop/check.log
+	test $$(grep -c '^FAIL ' $(OWN_BUILD)/planted/loop/check.log) -eq 1
 
 # SLVT share of each level's final netlist, and the top's outline from its DEF
 SLVT_LIMIT_PCT := 25

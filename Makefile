@@ -186,7 +186,8 @@ CI_STEPS := ci-signoff \
 	arb-metal-test arb-metal-fail-test \
 	ci-flow ci-early-viu_cluster ci-early-viu_top \
 	viu_cluster-floorplan-check floorplan-check-test viu_cluster-pin-check pin-check-test pin-order-test clock-gate-check \
-	viu_cluster-scan-input-check scan-input-check-test viu_cluster-budget-check budget-check-test timer-model-test
+	viu_cluster-scan-input-check scan-input-check-test viu_cluster-budget-check budget-check-test timer-model-test \
+	viu_cluster-scan-enable-check scan-enable-check-test view-arcs-check-test
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \

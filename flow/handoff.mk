@@ -23,7 +23,7 @@ HANDOFF_VIEW_SETTINGS = LEVEL=viu_top SDC_FILE=$(call HANDOFF_WORK,$(1))/views.s
 HANDOFF_SDC_SETTINGS = LEVEL=viu_top SDC_FILE=constraints/viu_top.sdc SIGNOFF_MODE=$(2) \
   CLUSTER_LEF=$(HANDOFF_CLUSTER_LEF) CLUSTER_LIB=$(call HANDOFF_CLUSTER_LIB,slow)
 
-.PHONY: handoff pin-order pin-order-test
+.PHONY: handoff pin-order pin-order-test view-arcs-check-test
 
 # plain copies: $(1) target, $(2) source
 define handoff_copy
@@ -102,7 +102,32 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/viu_cluster/viu_cluster.gds,$(HANDOFF_
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_copy,$(HANDOFF_DIR)/viu_cluster/viu_cluster_$(corner).lib,$(call HANDOFF_CLUSTER_LIB,$(corner)))))
 
+# Every written timing view keeps a setup and a hold arc on each scan input, which the
+# parent times in shift: 13 at the top (scan_en and scan_in[11:0]) and 3 in the cluster.
+HANDOFF_TOP_LIBS = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(revision)/viu_top_$(corner).lib))
+HANDOFF_CLUSTER_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/viu_cluster/viu_cluster_$(corner).lib)
+
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(call HANDOFF_FILES,$(revision))) $(HANDOFF_CLUSTER_FILES)
+	mkdir -p $(HANDOFF_DIR)/checks
+	python3 scripts/check_view_arcs.py --count 13 $(HANDOFF_TOP_LIBS) > $(HANDOFF_DIR)/checks/view_arcs_top.log 2>&1; \
+	  echo "exit status $$?" >> $(HANDOFF_DIR)/checks/view_arcs_top.log
+	python3 scripts/check_view_arcs.py --count 3 $(HANDOFF_CLUSTER_LIBS) > $(HANDOFF_DIR)/checks/view_arcs_cluster.log 2>&1; \
+	  echo "exit status $$?" >> $(HANDOFF_DIR)/checks/view_arcs_cluster.log
+	@$(call judge_logs,$(HANDOFF_DIR)/checks/view_arcs_top.log $(HANDOFF_DIR)/checks/view_arcs_cluster.log)
+
+# The check must fail on the cluster's slow view with the setup arc of scan_in[0] removed.
+view-arcs-check-test: $(CLUSTER_LIB_SLOW) scripts/check_view_arcs.py scripts/check_budget.py
+	rm -rf build/view_arcs/planted
+	mkdir -p build/view_arcs/planted
+	perl -n -e '$$pin = 1 if /pin\("scan_in\[0\]"\)/; $$pin = 0 if /^    \}/;' \
+	  -e 'if ($$pin && /^      timing\(\) \{/) { $$group = $$_; next }' \
+	  -e 'if (defined $$group) { $$group .= $$_; if (/^      \}/) { if ($$group =~ /setup_rising/) { $$done = 1 } else { print $$group } undef $$group } next }' \
+	  -e 'print; END { exit !$$done }' \
+	  $< > build/view_arcs/planted/viu_cluster_slow.lib
+	! python3 scripts/check_view_arcs.py --count 3 build/view_arcs/planted/viu_cluster_slow.lib > build/view_arcs/planted/check.log 2>&1
+	grep -E '^FAIL planted/viu_cluster_slow.lib scan_in\[0\]: no setup arc$$' build/view_arcs/planted/check.log
+	grep -E '^PASS planted/viu_cluster_slow.lib scan_in\[0\]: hold_rising to clk$$' build/view_arcs/planted/check.log
+	grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' build/view_arcs/planted/check.log
 
 # Pin order for the neighbors, from the base revision's routed DEF. The file is
 # committed, so it is written only on request.

@@ -91,14 +91,29 @@ budget $fabric 1100 [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] 
 budget $fabric 500 [get_ports {scan_in[11]}] [get_ports {scan_out[11]}]
 
 # clk and hclk: the scan enable reaches the flops and clock gates of both clocks. It keeps
-# its budget against each clock, and each clock's delay times only that clock's flops,
-# since scan_en changes only while both clocks are stopped and never crosses between them.
+# its budget against each clock, and each clock's delay times that clock's flops alone:
+# scan_en changes only while both clocks are stopped, so it never crosses between them.
+# The paths that start on one clock's delay and end at the other clock's scan enable pins
+# are false. They exist in shift alone, since scan_en is 0 in func. Only the scan enable
+# tree reaches those pins: the SE pins of each clock's scan flops and clock gates and, on
+# clk, the clusters' scan_en pins.
 budget $core 500 [get_ports scan_en] {}
 set delay [expr {$mode eq "shift" ? 4000 : 500}]
 set_input_delay {*}$fabric -max $delay -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+proc scan_enable_pins {clock} {
+  set pins [get_pins -filter "lib_pin_name == SE" [all_registers -clock $clock -data_pins]]
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    if {[get_full_name [get_property [get_pins [get_full_name $gate]/CLK] clocks]] eq $clock} {
+      lappend pins [get_pins [get_full_name $gate]/SE]
+    }
+  }
+  return $pins
+}
+if {$mode eq "shift"} {
+  set_false_path -from [get_clocks clk] -to [scan_enable_pins hclk]
+  set_false_path -from [get_clocks hclk] -to [concat [scan_enable_pins clk] [get_pins -quiet -hierarchical u_cluster*/scan_en]]
+}
 
 # The scan ports carry data only in shift. In func scan_en is 0 by case analysis, so a
 # scan input reaches only scan data pins that no flop selects (make scan-input-check

@@ -84,6 +84,8 @@ every own check passed on each revision. The flat timing check::
    PASS loop slow: worst pair u_cluster3 to u_cluster0, slack 224.4 ps, at least 100 ps
    PASS loop skew slow: 13.0 ps over 40 registers of 4 copies, at most 30 ps
 
+The check then judged the loop over the 12 pairs of two different clusters; the loop figures
+of this record are those (runs/signoff_scan_timing.rst judges all 16).
 The revision with starvation priority reads setup +24.5 ps, loop +63.1 ps (at least 0),
 skew 92.8 ps and loop-register skew 12.7 ps; the metal revision setup +24.7 ps, loop
 +202.6 ps, skew 91.0 ps and loop-register skew 13.0 ps; hold at FF is +7.8 ps in all three.

@@ -41,6 +41,10 @@ release 1.1, top metal     fce0bdf  sign-off      -10.9     -19.7     +9.8     n
 1.1 repaired, top base     23abf7e  sign-off      +24.8     0         +10.0    n/r      0     8,303.3
 1.1 repaired, top ECO      23abf7e  sign-off      +24.6     0         +10.0    n/r      0     8,322.2
 1.1 repaired, top metal    23abf7e  sign-off      +24.8     0         +9.9     n/r      0     8,303.3
+scan_en timed, cluster     cd779cd  sign-off      +4.0      0         +7.8     n/r      0     3,933.8
+scan_en timed, top base    55b40c9  sign-off      +27.5     0         +8.1     n/r      0     8,059.5
+scan_en timed, top ECO     55b40c9  sign-off      +8.5      0         +9.2     n/r      0     8,079.6
+scan_en timed, top metal   55b40c9  sign-off      +27.7     0         +8.1     n/r      0     8,059.5
 ========================== ======== ============= ========= ========= ======== ======== ===== ===========
 
 n/r: not recorded in that run. Records: first_synthesis.rst (cell counts and the lane count),
@@ -49,7 +53,8 @@ make_signoff1.rst (which also holds the attempt to keep hold repair off the loop
 viu_top_eco_trial.rst, viu_top_route4.rst, viu_top_eco.rst (which also holds the base with
 the pins of make signoff 1, whose top sign-off ran timing and routing checks only),
 release_1_0.rst, release_1_1.rst and viu_top_base_repair.rst (the repaired base of
-release 1.1, whose rows are the release run's). The trial
+release 1.1, whose rows are the release run's) and signoff_scan_timing.rst (the base with
+scan_en timed, whose top rows are SIGNOFF OPEN on a tool: row). The trial
 top ran on stand-in cluster views made from the cluster's placed database, before its own views
 existed. Route 1's WNS is the flow's final figure, its hold the sign-off's worst (shift mode,
 FF), and its overflow the global router's before its incremental passes cleared it. Route 2's

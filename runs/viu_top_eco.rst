@@ -236,3 +236,9 @@ arbiter logic the base's own repairs rebuilt: 135 on release 1.0's base, 121 on 
 cone in synthesis rebuilt far more of the arbiter (534 cells brought in). The goal of 150
 added cells is missed on the repaired base by 52 cells, and the miss stays in
 signoff/pending with the release run's figure.
+
+The current base, whose flow repairs hold from ``scan_en`` (runs/signoff_scan_timing.rst), was
+not given a new attempt. Its committed ECO stage brings in 153 cells with the netlist, reads
+-236.2 ps on the loop at global route over all 16 pairs, and ends with 229 cells added and 41
+moved, setup +8.5 ps at sign-off and a loop of +50.3 ps (flat, cluster 0 to cluster 3), so
+the miss is now 79 cells.

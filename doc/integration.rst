@@ -168,7 +168,9 @@ Ports                                                       Clock  ``func``     
 ``quad_*``                                                  clk    450 ps       4.0 ns
 ``setup_*``, including ``setup_free_*``                     clk    400 ps       4.0 ns
 ``rfN_*``                                                   clk    500 ps       4.0 ns
-``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``          clk    500 ps       4.0 ns
+``scan_en``                                                 clk    held at 0    4.0 ns
+                                                            hclk   held at 0    4.0 ns
+``scan_in[10:0]``, ``scan_out[10:0]``                       clk    500 ps       4.0 ns
 AHB-Lite (``h*``), of the 2,500 ps period                   hclk   1,100 ps     4.0 ns
 ``scan_in[11]``, ``scan_out[11]``                           hclk   500 ps       4.0 ns
 ``rst_n``                                                   clk    500 ps       500 ps
@@ -179,7 +181,11 @@ and has no hold check. In ``func`` neither the scan inputs nor the scan outputs 
 for setup, because they carry data only while shifting: with ``scan_en`` low a scan input
 reaches only scan data pins that no flop selects. Their hold is timed in both modes. A
 parent that drives a scan input from logic that also serves ``func`` must keep that logic
-off the scan input in ``func``.
+off the scan input in ``func``. ``scan_en`` is held at 0 in ``func`` and changes only while
+both clocks are stopped, so it is timed in ``shift``, against ``clk`` for the ``clk`` flops
+and the clusters and against ``hclk`` for chain 11, with no path between the two clocks.
+Every timing view of the block carries the setup and hold arcs of ``scan_en`` and of each
+scan input, so that the parent times them in ``shift`` with the views it uses in ``func``.
 
 The cluster's timing views are held to an interface budget of their own
 (constraints/viu_cluster_budget.csv), which gives for every group of the cluster's ports the

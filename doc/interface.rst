@@ -52,7 +52,7 @@ Port                 Dir Width Clock Budget   Meaning
 ``hreadyout``        out 1     hclk  1,100 ps the transfer ends in this cycle
 ``hrdata``           out 32    hclk  1,100 ps read data
 ``hresp``            out 1     hclk  1,100 ps 0 OKAY, 1 ERROR
-``scan_en``          in  1     clk   500 ps   scan enable, low in ``func``
+``scan_en``          in  1     clk   4.0 ns   scan enable, low in ``func``, timed in ``shift`` against ``clk`` and ``hclk``
 ``scan_in``          in  12    clk   500 ps   chain inputs, unused until the chains are stitched
 ``scan_out``         out 12    clk   500 ps   chain outputs, tied low in the RTL
 ==================== === ===== ===== ======== ==================================================
@@ -103,7 +103,7 @@ Port               Dir   Width Budget   Meaning
 ``rf_pixel``       out   2     550 ps   as ``rfN_pixel``
 ``rf_attr``        out   2     550 ps   as ``rfN_attr``
 ``rf_last``        out   1     550 ps   as ``rfN_last``
-``scan_en``        in    1     500 ps   scan enable
+``scan_en``        in    1     500 ps   scan enable, held low in ``func`` and timed in ``shift`` (4.0 ns)
 ``scan_in``        in    2     500 ps   chain inputs, unused in the RTL
 ``scan_out``       out   2     500 ps   chain outputs, tied low in the RTL
 ================== ===== ===== ======== =====================================================

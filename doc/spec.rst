@@ -436,8 +436,17 @@ In ``func`` ``scan_en`` is held low, so a flop's scan data pin is never selected
 input then carries no data, and the only paths from it end at scan data pins, through
 buffers and inverters, as ``make LEVEL-scan-input-check`` shows on the routed netlist of each
 level. The setup of paths from the scan inputs and to the scan outputs is therefore timed in
-``shift`` only, at both levels, and their hold in both modes. The cluster's timing views keep
-the scan inputs' setup arcs, which the top times in ``shift``.
+``shift`` only, at both levels, and their hold in both modes. The timing views of both
+levels keep every scan input's setup arc, which the parent times in ``shift``, and
+``make handoff`` fails on a view without one.
+
+``scan_en`` itself is held low by case analysis in ``func`` only. In ``shift`` it is left
+free, so that sign-off times its paths into every SE pin, every clock gate's test enable and,
+at the top, every cluster's ``scan_en`` pin, for setup and hold at SS and FF, against its
+4.0 ns shift budget; the functional paths are then timed at 100 MHz as well.
+``make LEVEL-scan-enable-check`` shows those paths in the constraints of each level. At the
+top ``scan_en`` reaches flops of both clocks, so it keeps its budget against ``clk`` and
+``hclk``, each timing that clock's flops alone.
 
 Clock gates are ``ICGx1`` cells behind the wrapper ``viu_clock_gate``, with the test enable
 on ``scan_en`` so that gated flops shift. They serve wide registers that load on a
@@ -707,10 +716,14 @@ Request-grant loop
 
 The loop starts at a cluster's request register, leaves the cluster on ``req_*``, passes the
 address compare, bank match, round robin and merge at the hub, returns on ``req_grant`` and
-ends at the next-request select of a cluster. One cluster's address decides another's grant,
-so the worst path runs between the two far clusters (0 and 3). It closes in one cycle in both
-revisions, because the lanes are scheduled against a fixed fetch latency and a registered
-grant would lose all merges.
+ends at the next-request select of a cluster. A cluster's address decides its own grant as
+well as the others', so the loop has 16 pairs of launching and capturing cluster, each cluster
+to itself included, and the flat timing check and the flow's loop report judge all 16. On the
+base of commit 55b40c9 the worst pair is cluster 3 to cluster 0, +207.3 ps flat at SS, and a
+cluster's path to itself reads +258.3 to +360.3 ps; in the revision with starvation priority
+the worst pair is cluster 0 to cluster 3, +50.3 ps, with cluster 0 to itself at +86.6 ps
+(runs/signoff_scan_timing.rst). It closes in one cycle in both revisions, because the lanes
+are scheduled against a fixed fetch latency and a registered grant would lose all merges.
 
 =========================================================================== ==========
 Segment at SS                                                               ps
@@ -733,11 +746,9 @@ The base revision must close the loop with at least 100 ps of slack, which cover
 that the starvation priority's two gate levels take at most, derated, with a margin of 16 ps.
 If placed timing shows that it cannot, the next-request select is mirrored at the hub from
 candidates that the cluster sends a cycle ahead, so that the loop closes inside the top. The
-port behavior stays cycle-exact either way. The routed base top of release 1.0 (route 4,
-runs/viu_top_route4.rst) closes the loop with +243.9 ps in flat timing, and its revision with
-starvation priority with +69.5 ps (runs/viu_top_eco.rst), where the table expects 33 to 54 ps.
-Release 1.1's repaired base (commit 8574506) closes it with +224.4 ps, and its revision with
-starvation priority with +63.1 ps (runs/release_1_1.rst).
+port behavior stays cycle-exact either way. In flat timing over all 16 pairs the current
+base closes the loop with +207.3 ps, and its revision with starvation priority with +50.3 ps,
+where the table expects 33 to 54 ps (runs/signoff_scan_timing.rst).
 
 Top ports
 ---------

@@ -90,19 +90,16 @@ budget $fabric 1100 [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] 
 # hclk: scan chain 11, which holds the AHB slave's flops
 budget $fabric 500 [get_ports {scan_in[11]}] [get_ports {scan_out[11]}]
 
-# clk and hclk: the scan enable reaches the flops and clock gates of both clocks. It keeps
-# its budget against each clock, and each clock's delay times that clock's flops alone:
-# scan_en changes only while both clocks are stopped, so it never crosses between them.
-# The paths that start on one clock's delay and end at the other clock's scan enable pins
-# are false. They exist in shift alone, since scan_en is 0 in func. Only the scan enable
-# tree reaches those pins: the SE pins of each clock's scan flops and clock gates and, on
-# clk, the clusters' scan_en pins.
-budget $core 500 [get_ports scan_en] {}
-set delay [expr {$mode eq "shift" ? 4000 : 500}]
-set_input_delay {*}$fabric -max $delay -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+# clk and hclk: the scan enable reaches the flops and clock gates of both clocks once the
+# scan flops are in, chain 11's on hclk. It keeps its budget against each clock, and each
+# clock's delay times that clock's scan enable pins alone: scan_en changes only while both
+# clocks are stopped, so it never crosses between them. The paths that start on one clock's
+# delay and end at the other clock's scan enable pins are false. Only the scan enable tree
+# reaches those pins: the SE pins of each clock's scan flops and clock gates and, on clk,
+# the clusters' scan_en pins. In func scan_en is 0, and its delay against hclk serves the
+# flow, which frees scan_en to repair hold on its paths.
 proc scan_enable_pins {clock} {
-  set pins [get_pins -filter "lib_pin_name == SE" [all_registers -clock $clock -data_pins]]
+  set pins [get_pins -quiet -filter "lib_pin_name == SE" [all_registers -clock $clock -data_pins]]
   foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
     if {[get_full_name [get_property [get_pins [get_full_name $gate]/CLK] clocks]] eq $clock} {
       lappend pins [get_pins [get_full_name $gate]/SE]
@@ -110,8 +107,14 @@ proc scan_enable_pins {clock} {
   }
   return $pins
 }
-if {$mode eq "shift"} {
-  set_false_path -from [get_clocks clk] -to [scan_enable_pins hclk]
+budget $core 500 [get_ports scan_en] {}
+if {$mode eq "func"} {
+  set_input_delay {*}$fabric -max 500 -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+} elseif {[llength [set fabric_enables [scan_enable_pins hclk]]]} {
+  set_input_delay {*}$fabric -max 4000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -to $fabric_enables
   set_false_path -from [get_clocks hclk] -to [concat [scan_enable_pins clk] [get_pins -quiet -hierarchical u_cluster*/scan_en]]
 }
 

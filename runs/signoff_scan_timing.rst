@@ -95,9 +95,27 @@ Against release 1.1's repaired base (runs/release_1_1.rst), whose top was built 
 that left the paths from ``scan_en`` untimed at the top: sign-off setup +27.5 against
 +24.8 ps, hold +8.1 against +10.0 ps, cell area 8,059.5 against 8,303.3 um2, placed cells
 56,668 against 61,043, wire 895,203 against 909,044 um, hold buffers 3,928 against 3,671, flat
-skew 73.3 against 91.0 ps, and 229 cells added by the starvation ECO against 202. The
-layout of release 1.1's repaired base was not rebuilt in these runs, so which of these
-differences the hold repair on ``scan_en`` caused alone was not measured.
+skew 73.3 against 91.0 ps, and 229 cells added by the starvation ECO against 202. Two more
+top builds on the same machine, at 8 threads, each in a clone of its own, part these:
+
+============================================== ======== ======== ========== ====== ========
+Top flow                                       Placed   Hold     Rebuffers  Setup  Loop
+                                               cells    buffers             (flow) (flow)
+============================================== ======== ======== ========== ====== ========
+commit 4d2f470 (release 1.1's flow)            61,043   3,671    10,694     +19.2  +209.9
+commit 55b40c9, scan_en false in the top flow  56,556   3,795    6,816      +15.0  +195.5
+commit 55b40c9 (committed)                     56,668   3,928    6,976      +18.2  +206.6
+============================================== ======== ======== ========== ====== ========
+
+The first gives release 1.1's base again, cell for cell, so the machine is not the cause. The
+second differs from the committed flow only in the line that now times hold from
+``scan_en``, which therefore adds 112 placed cells, 133 of them hold buffers. The rest, 4,487
+placed cells, most of them rebuffers of timing repair, came with the constraints' new func
+delays of ``scan_en`` (against ``hclk`` as well as ``clk``); the synthesized netlist is the
+same in all three, and the builds part at placement (hold +24.9 against +25.6 ps). Why those
+delays change the repair, when the second build's flow takes every path from ``scan_en`` as
+false, was not found. The flow's loop figures of commit 4d2f470 are over 12 pairs, the
+others over 16.
 
 The loop
 --------
@@ -166,7 +184,13 @@ sign-off's constraint checks (``--only exceptions,constrained,sdc,slack`` on the
    ``exceptions`` pass, and ``constrained`` still counts the false paths as crossings without
    a bound.
 
-Form 4 is committed. A path into ``hclk`` flops that starts 4.0 ns after the ``clk`` edge
+Form 4 is committed. In the synthesized netlist, which has no scan flops yet, ``scan_en``
+reaches no ``hclk`` pin, and the false path to an empty list of pins stopped the early check
+of the top in CI (``no valid objects specified for -to``); since commit fa51b61 the shift
+mode sets the delay against ``hclk`` and the false paths only where ``scan_en`` reaches
+scan enable pins of ``hclk``. On the routed base the constraints as the timer reads them
+(``effective.sdc`` of each mode at SS and FF) are the same as those of the sign-off run of
+commit 55b40c9, and the rebuilt netlists, DEFs, GDS and views are the same files. A path into ``hclk`` flops that starts 4.0 ns after the ``clk`` edge
 can't meet any bound within the limits' 1.0 ns, and the check allows no false path on a
 crossing, so the item stands as a ``tool:`` row in signoff/pending. The scan enable pins of
 each clock are timed for setup and hold from that clock's delay; the slack check passes them
